@@ -1,0 +1,85 @@
+{
+  "top": "moorhen_hist",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/bank_update.sv",
+    "rtl/tile_config.sv",
+    "rtl/color_matrix.sv",
+    "rtl/window_match.sv",
+    "rtl/bin_map.sv",
+    "rtl/read_sum.sv",
+    "rtl/tile_control.sv",
+    "rtl/hist_tile.sv",
+    "rtl/reset_sync.sv",
+    "rtl/pixel_input.sv",
+    "rtl/packet_decoder.sv",
+    "rtl/stream_broadcast.sv",
+    "rtl/tile_clock_control.sv",
+    "rtl/read_channel.sv",
+    "rtl/read_router.sv",
+    "rtl/status.sv",
+    "rtl/moorhen_hist.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "pix_clk",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    },
+    {
+      "port": "mcu_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "mcu_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "moorhen_hist_tb",
+    "files": [
+      "tb/moorhen_hist_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/moorhen_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "hist_tile"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/moorhen_hist/config.mk",
+    "sdc": [
+      "flow/moorhen_hist/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpixel_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
