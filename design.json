@@ -58,7 +58,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=bins +seed=3",
+      "+test=readout +seed=4",
+      "+test=packets +seed=5",
+      "+test=frames +seed=6",
+      "+test=resets_pix +seed=7",
+      "+test=resets_mcu +seed=8",
+      "+test=resets_both +seed=9",
+      "+test=random1 +seed=10",
+      "+test=random2 +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

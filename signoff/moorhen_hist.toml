@@ -22,3 +22,72 @@ sdc = ["flow/moorhen_hist/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/moorhen_hist/shift.sdc"]
+
+[timing]
+max_delay_ns = 7.272
+
+# Reset ports in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "mcu_rst_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released on its own clock by the two-flop chain u_port_sync of its reset_sync"
+
+# Reset ports in shift mode
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "mcu_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses both reset synchronisers, so each reset port reaches every flip-flop of its domain directly, and the tester holds both resets steady while it shifts"
+
+# Read request and response levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read_channel.request"]
+reason = "request level of the four-phase read handshake, taken by u_read_router.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read_router.response"]
+reason = "acknowledge level of the four-phase read handshake, taken by u_read_channel.u_ack_sync"
+
+# Held request address and response
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_channel.request_addr"]
+reason = "held from acceptance until the request ends; u_read_router loads it only after u_request_sync shows the request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_read_router.response_data", "u_read_router.response_error"]
+reason = "held from before the acknowledge level rises until the request ends; the read channel captures them only after u_ack_sync shows that level"
+
+# Interrupt event handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.irq_request"]
+reason = "swap event level of a four-phase handshake, taken by u_read_channel.u_irq_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read_channel.irq_ack"]
+reason = "acknowledge level of the swap event handshake, taken by u_status.u_irq_ack_sync"
+
+# Pixel side ready level
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.pixel_ready"]
+reason = "level that the clear after a pixel reset has finished, taken by u_read_channel.u_ready_sync"
+
+# Reset state of each domain in the other
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pix_reset_sync.u_port_sync.q", "u_mcu_reset_sync.u_port_sync.q"]
+reason = "released reset of each domain (the last stage of u_port_sync, named after the q output of sync_2ff), taken by u_other_sync of the other domain's reset_sync so that either reset clears both halves of every handshake"
+
+# Scan flip-flops and chains are added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones and are stitched after placement, so the functional netlist is compared with scan_en at 0"

@@ -1,0 +1,13 @@
+// Formal clock that toggles every step
+
+module formal_clock (
+    output reg clk
+);
+
+    initial clk = 1'b0;
+
+    always @($global_clock) begin
+        clk <= !clk;
+    end
+
+endmodule
