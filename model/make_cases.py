@@ -245,7 +245,38 @@ def bins():
     script.frame([long_line] + [[(body, edge)]] * 4094 + [[(corner, edge)]] * 6
                  + [[(edge, body)] * 2046 + [(corner, corner)] * 4])
     script.check_frame(full=0x1)
+
+    script.note("window edges")
+    window_edges(script, rng)
     return script
+
+
+# Every window of every tile, with odd edges and then with even ones.
+# Uncovered pixels lie just outside each edge, because an edge that grew
+# into a lower-numbered window would leave its pixels counted there and
+# the bins unchanged.
+EDGE_PAIRS = 34
+EDGE_LINES = 12
+
+
+def edge_windows(tile, first):
+    windows = []
+    for window in range(model.WINDOWS):
+        x0 = 16 * window + 2 * tile + first
+        y0 = first + 2 * ((window + tile) % 3)
+        windows.append((x0, x0 + 8 + 2 * (window % 2), y0, y0 + 2 + 2 * (tile % 2), 1))
+    return windows
+
+
+def window_edges(script, rng):
+    sources = (0, 1, 2, 5)
+    for first in (1, 2):
+        for tile in range(model.TILES):
+            script.configure(1 << tile, 0, [pack_control(sources[tile], 4, 0)])
+            configure_windows(script, 1 << tile, edge_windows(tile, first))
+        script.idle(20)
+        script.frame(random_lines(rng, EDGE_LINES, EDGE_PAIRS))
+        script.check_frame(full=0xF)
 
 
 # Readout

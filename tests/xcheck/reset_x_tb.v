@@ -3,8 +3,13 @@
 module reset_x_tb;
   reg pix_clk = 1'b0;
   reg mcu_clk = 1'b0;
+`ifdef XCHECK_NO_RESET
+  reg pix_rst_n = 1'b1;
+  reg mcu_rst_n = 1'b1;
+`else
   reg pix_rst_n = 1'b0;
   reg mcu_rst_n = 1'b0;
+`endif
   reg pix_valid = 1'b0;
   reg pix_sof = 1'b0;
   reg pix_eol = 1'b0;
@@ -48,7 +53,7 @@ module reset_x_tb;
   task check_known(input [255:0] name, input value);
     begin
       if (value !== 1'b0 && value !== 1'b1) begin
-        $display("XCHECK FAIL %0s is %b at %0t ns", name, value, $time);
+        $display("XCHECK FAIL %0s is %b at %0t", name, value, $time);
         errors = errors + 1;
       end
     end
@@ -59,11 +64,9 @@ module reset_x_tb;
 
     // hold both resets for the specified minimum
     #200;
-`ifndef XCHECK_NO_RESET
     pix_rst_n = 1'b1;
     mcu_rst_n = 1'b1;
-`endif
-    $display("XCHECK resets released at %0t ns", $time);
+    $display("XCHECK resets released at %0t", $time);
 
     // wait out the clear after reset, checking every mcu cycle
     for (cycle = 0; cycle < 200; cycle = cycle + 1) begin
@@ -72,16 +75,16 @@ module reset_x_tb;
       check_known("mcu_rsp_valid", mcu_rsp_valid);
       check_known("mcu_rsp_error", mcu_rsp_error);
       check_known("mcu_irq", mcu_irq);
-      check_known("u_tile0.status_busy", dut.u_tile0.status_busy);
-      check_known("u_tile1.status_busy", dut.u_tile1.status_busy);
-      check_known("u_tile2.status_busy", dut.u_tile2.status_busy);
-      check_known("u_tile3.status_busy", dut.u_tile3.status_busy);
-      check_known("u_tile0.status_ready", dut.u_tile0.status_ready);
-      check_known("u_tile1.status_ready", dut.u_tile1.status_ready);
-      check_known("u_tile2.status_ready", dut.u_tile2.status_ready);
-      check_known("u_tile3.status_ready", dut.u_tile3.status_ready);
-      check_known("u_tile0.status_swap", dut.u_tile0.status_swap);
-      check_known("u_tile0.read_data_valid", dut.u_tile0.read_data_valid);
+      check_known("u_tile0.status_busy", dut.\u_tile0.status_busy );
+      check_known("u_tile1.status_busy", dut.\u_tile1.status_busy );
+      check_known("u_tile2.status_busy", dut.\u_tile2.status_busy );
+      check_known("u_tile3.status_busy", dut.\u_tile3.status_busy );
+      check_known("u_tile0.status_ready", dut.\u_tile0.status_ready );
+      check_known("u_tile1.status_ready", dut.\u_tile1.status_ready );
+      check_known("u_tile2.status_ready", dut.\u_tile2.status_ready );
+      check_known("u_tile3.status_ready", dut.\u_tile3.status_ready );
+      check_known("u_tile0.status_swap", dut.\u_tile0.status_swap );
+      check_known("u_tile0.read_data_valid", dut.\u_tile0.read_data_valid );
     end
     $display("XCHECK checked 200 mcu cycles after release");
     if (errors == 0) begin
