@@ -526,7 +526,7 @@ inputs are registered at its edge, and all its outputs come from flip-flops.
    * - ``read_data_valid``
      - out
      - 1
-     - ``read_data`` holds the answer, 5 cycles after the cycle with ``read_valid``
+     - ``read_data`` holds the answer, 6 cycles after the cycle with ``read_valid``
    * - ``read_data``
      - out
      - 32

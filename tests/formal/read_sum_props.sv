@@ -17,6 +17,8 @@ module read_sum_props (
     logic [1:0]  request_delay = 2'b00;
     logic [1:0]  set_delay;
     logic [32:0] exact_sum;
+    logic [31:0] sampled;
+    logic        sampled_valid = 1'b0;
     logic [31:0] expected;
     logic        expected_valid = 1'b0;
 
@@ -49,10 +51,12 @@ module read_sum_props (
     always_ff @(posedge clk) begin
         request_delay <= {request_delay[0], request_valid && rst_n};
         set_delay <= {set_delay[0], request_set};
-        expected_valid <= request_delay[1];
+        sampled_valid <= request_delay[1];
         if (request_delay[1]) begin
-            expected <= (exact_sum > 33'h0_FFFF_FFFF) ? 32'hFFFF_FFFF : exact_sum[31:0];
+            sampled <= (exact_sum > 33'h0_FFFF_FFFF) ? 32'hFFFF_FFFF : exact_sum[31:0];
         end
+        expected_valid <= sampled_valid;
+        expected <= sampled;
     end
 
     always @(posedge clk) begin
@@ -67,10 +71,10 @@ module read_sum_props (
     // Reach the corners around 2^31 and 2^32
     always @(posedge clk) begin
         if (read_data_valid) begin
-            all_ones_exact : cover (read_data == 32'hFFFF_FFFF && $past(exact_sum) == 33'h0_FFFF_FFFF);
-            all_ones_over : cover (read_data == 32'hFFFF_FFFF && $past(exact_sum) == 33'h1_0000_0000);
-            halves_meet : cover (read_data == 32'hFFFF_FFFF && $past(lane0_set0) == 32'h8000_0000 && $past(lane1_set0) == 32'h8000_0000);
-            below_half : cover (read_data == 32'h8000_0000 && $past(lane0_set1) == 32'h7FFF_FFFF);
+            all_ones_exact : cover (read_data == 32'hFFFF_FFFF && $past(exact_sum, 2) == 33'h0_FFFF_FFFF);
+            all_ones_over : cover (read_data == 32'hFFFF_FFFF && $past(exact_sum, 2) == 33'h1_0000_0000);
+            halves_meet : cover (read_data == 32'hFFFF_FFFF && $past(lane0_set0, 2) == 32'h8000_0000 && $past(lane1_set0, 2) == 32'h8000_0000);
+            below_half : cover (read_data == 32'h8000_0000 && $past(lane0_set1, 2) == 32'h7FFF_FFFF);
         end
     end
 

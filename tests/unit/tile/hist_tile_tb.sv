@@ -113,8 +113,8 @@ module hist_tile_tb #(
             read_valid = line[10][0];
             read_addr = line[11][7:0];
             if (read_valid) begin
-                read_due[cycle + 5] = 1'b1;
-                expected_data[cycle + 5] = line[12];
+                read_due[cycle + 6] = 1'b1;
+                expected_data[cycle + 6] = line[12];
             end
             if (stream_valid || stream_close || cfg_valid || cfg_copy || read_valid) begin
                 busy_due[cycle + 2] = 1'b1;
