@@ -1,0 +1,202 @@
+# Moorhen-HIST build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+.SUFFIXES:
+.DELETE_ON_ERROR:
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+NUM_CORES ?= 8
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export FLOW_HOME PDK_ROOT
+
+# Create the build folder behind a dangling link
+$(shell if [ -L "$(BUILD)" ] && [ ! -e "$(BUILD)" ]; then mkdir -p "$$(readlink "$(BUILD)")"; fi)
+
+STAMP = $(PYTHON) $(ROOT)/flow/scripts/stamp.py
+FORCE:
+
+# ORFS for one level: $(call orfs,LEVEL,TARGETS,SETTINGS)
+define orfs
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  NUM_CORES=$(NUM_CORES) $(3) $(2)
+endef
+
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+design_files = $(addprefix $(ROOT)/,$(shell $(PYTHON) -c \
+  "import json; print(' '.join(json.load(open('$(ROOT)/$(1)'))['files']))"))
+
+# Technology set-up
+KIT_INPUTS = $(ROOT)/flow/kit/make_setup.py $(PLATFORM_DIR)/config.mk \
+  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+$(BUILD)/kit/inputs.sha: FORCE
+	@$(STAMP) $@ $(KIT_INPUTS)
+
+$(BUILD)/kit/setup.mk: $(BUILD)/kit/inputs.sha
+	$(PYTHON) $(ROOT)/flow/kit/make_setup.py --platform-dir $(PLATFORM_DIR) --out-dir $(BUILD)/kit
+
+.PHONY: kit
+kit: $(BUILD)/kit/setup.mk
+
+# Stage rules of one level: $(call level,LEVEL,SUFFIX,FILES,SDC)
+# Each stage reruns when the content of its inputs or of the stage before
+# it changes, and only then.
+COMMON_INPUTS = $(ROOT)/flow/common.mk $(BUILD)/kit/setup.mk $(ROOT)/flow/scripts/flow_constraints.tcl
+SCRIPTS = $(ROOT)/flow/scripts
+
+define level
+$(1)_CONFIG = $(ROOT)/flow/$(1)/config.mk
+$(1)_RESULTS = $(call results,$(1))
+$(1)_STAMPS = $(BUILD)/$(1)/stamps
+
+$(1)_SYNTH_INPUTS = $$($(1)_CONFIG) $(COMMON_INPUTS) $(ROOT)/$(3) $$(call design_files,$(3)) $(4) $$($(1)_EXTRA_SYNTH)
+$(1)_FLOORPLAN_INPUTS = $$($(1)_STAMPS)/synth.sha $$(addprefix $(ROOT)/flow/$(1)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl) \
+  $$(wildcard $(ROOT)/flow/$(1)/root_gates.tcl) \
+  $(SCRIPTS)/make_tracks.tcl $(SCRIPTS)/fastroute.tcl $(SCRIPTS)/scan_replace.tcl $(SCRIPTS)/tapcell.tcl \
+  $(SCRIPTS)/cell_area.tcl
+$(1)_PLACE_INPUTS = $$($(1)_STAMPS)/floorplan.sha $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/clock_source.tcl \
+  $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/rebuffer_chains.tcl
+$(1)_CTS_INPUTS = $$($(1)_STAMPS)/place.sha $(SCRIPTS)/post_cts.tcl
+$(1)_ROUTE_INPUTS = $$($(1)_STAMPS)/cts.sha $(SCRIPTS)/pre_global_route.tcl
+$(1)_FINAL_INPUTS = $$($(1)_STAMPS)/route.sha
+
+$$($(1)_STAMPS)/synth.sha: FORCE | $(BUILD)/kit/setup.mk
+	@$(STAMP) $$@ $$($(1)_SYNTH_INPUTS) --text "$$($(1)_SETTINGS)"
+$$($(1)_STAMPS)/floorplan.sha: $$($(1)_STAMPS)/synth.sha FORCE
+	@$(STAMP) $$@ $$($(1)_FLOORPLAN_INPUTS)
+$$($(1)_STAMPS)/place.sha: $$($(1)_STAMPS)/floorplan.sha FORCE
+	@$(STAMP) $$@ $$($(1)_PLACE_INPUTS)
+$$($(1)_STAMPS)/cts.sha: $$($(1)_STAMPS)/place.sha FORCE
+	@$(STAMP) $$@ $$($(1)_CTS_INPUTS)
+$$($(1)_STAMPS)/route.sha: $$($(1)_STAMPS)/cts.sha FORCE
+	@$(STAMP) $$@ $$($(1)_ROUTE_INPUTS)
+$$($(1)_STAMPS)/final.sha: $$($(1)_STAMPS)/route.sha FORCE
+	@$(STAMP) $$@ $$($(1)_FINAL_INPUTS)
+
+# Synthesis
+$(BUILD)/$(1)/synth.v: $$($(1)_STAMPS)/synth.sha
+	rm -f $$($(1)_RESULTS)/1_* $$($(1)_RESULTS)/clock_period.txt
+	$$(call orfs,$(1),do-yosys-canonicalize do-yosys do-1_synth,$$($(1)_SETTINGS))
+	cp $$($(1)_RESULTS)/1_2_yosys.v $$@
+	$$(call orfs,$(1),run,$$($(1)_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/synth_report.tcl RUN_LOG_NAME_STEM=1_3_synth_report)
+
+# Floorplan, macros, scan flops and power grid
+$(BUILD)/$(1)/floorplan.odb: $$($(1)_STAMPS)/floorplan.sha | $(BUILD)/$(1)/synth.v
+	$$(call orfs,$(1),do-floorplan,$$($(1)_SETTINGS))
+	cp $$($(1)_RESULTS)/2_floorplan.odb $$@
+
+# Placement with the scan chains
+$(BUILD)/$(1)/placed.odb: $$($(1)_STAMPS)/place.sha | $(BUILD)/$(1)/floorplan.odb
+	$$(call orfs,$(1),do-place,$$($(1)_SETTINGS))
+	cp $$($(1)_RESULTS)/3_place.odb $$@
+
+# Clock tree and timing repair
+$(BUILD)/$(1)/cts.odb: $$($(1)_STAMPS)/cts.sha | $(BUILD)/$(1)/placed.odb
+	$$(call orfs,$(1),do-cts,$$($(1)_SETTINGS))
+	cp $$($(1)_RESULTS)/4_cts.odb $$@
+
+# Routing
+$(BUILD)/$(1)/routed.odb: $$($(1)_STAMPS)/route.sha | $(BUILD)/$(1)/cts.odb
+	$$(call orfs,$(1),do-route,$$($(1)_SETTINGS))
+	cp $$($(1)_RESULTS)/5_route.odb $$@
+
+# Fill, final report and GDS
+$(BUILD)/$(1)/final.odb: $$($(1)_STAMPS)/final.sha | $(BUILD)/$(1)/routed.odb
+	$$(call orfs,$(1),do-finish do-gds,$$($(1)_SETTINGS))
+	cp $$($(1)_RESULTS)/6_final.odb $$@
+	cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
+	cp $$($(1)_RESULTS)/6_final.sdc $(BUILD)/$(1)/final.sdc
+
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) final-$(2) check-floorplan-$(2)
+synth-$(2): $(BUILD)/$(1)/synth.v
+floorplan-$(2): $(BUILD)/$(1)/floorplan.odb
+place-$(2): $(BUILD)/$(1)/placed.odb
+cts-$(2): $(BUILD)/$(1)/cts.odb
+route-$(2): $(BUILD)/$(1)/routed.odb
+final-$(2): $(BUILD)/$(1)/final.odb
+
+# Timing of the placed design at the slow corner
+$(BUILD)/$(1)/placed_timing.txt: $(BUILD)/$(1)/placed.odb $(SCRIPTS)/timing_report.tcl
+	$$(call orfs,$(1),run,$$($(1)_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/timing_report.tcl RUN_LOG_NAME_STEM=3_timing \
+	  REPORT_STAGE=3_place REPORT_CORNER=slow REPORT_PATHS=10 REPORT_FILE=$$@)
+
+# Picture of the placed design
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.odb $(SCRIPTS)/layout_picture.py
+	PICTURE_ODB=$$< PICTURE_DEF=$(BUILD)/$(1)/placed.def \
+	  $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -no_init -exit $(SCRIPTS)/write_def.tcl
+	klayout -zz -r $(SCRIPTS)/layout_picture.py -rd design=$(BUILD)/$(1)/placed.def \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$($(1)_PICTURE_LEFS)" \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$$@
+
+.PHONY: timing-$(2) picture-$(2)
+timing-$(2): $(BUILD)/$(1)/placed_timing.txt
+picture-$(2): $(BUILD)/$(1)/placed.png
+
+# Floorplan and scan targets on the placed database
+check-floorplan-$(2): $(BUILD)/$(1)/placed.odb
+	$$(call orfs,$(1),run,$$($(1)_SETTINGS) \
+	  RUN_SCRIPT=$(ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
+	  CHECK_FLOORPLAN=$(BUILD)/$(1)/floorplan.odb CHECK_PLACED=$(BUILD)/$(1)/placed.odb)
+endef
+
+# Tile
+SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+hist_tile_SETTINGS = $(if $(TILE_CORE_HEIGHT_UM),TILE_CORE_HEIGHT_UM=$(TILE_CORE_HEIGHT_UM))
+hist_tile_PICTURE_LEFS = $(SRAM_LEF)
+$(eval $(call level,hist_tile,tile,designs/hist_tile.json,$(ROOT)/flow/hist_tile/func.sdc))
+
+# Views of the tile, one corner a session so that each corner's
+# clock-to-output stays its own
+TILE_VIEW_SOURCE ?= 6_final
+TILE_VIEWS = $(BUILD)/hist_tile/views
+TILE_VIEW_STAGE = $(if $(filter 3_place,$(TILE_VIEW_SOURCE)),place,$(if $(filter 4_cts,$(TILE_VIEW_SOURCE)),cts,final))
+TILE_VIEW_ODB = $(BUILD)/hist_tile/$(patsubst place,placed,$(TILE_VIEW_STAGE)).odb
+
+$(TILE_VIEWS)/inputs.sha: $(BUILD)/hist_tile/stamps/$(TILE_VIEW_STAGE).sha FORCE
+	@$(STAMP) $@ $< $(SCRIPTS)/block_views.tcl --text "$(TILE_VIEW_SOURCE)"
+
+$(TILE_VIEWS)/hist_tile.lef: $(TILE_VIEWS)/inputs.sha | $(TILE_VIEW_ODB)
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow typ fast; do \
+	  $(call orfs,hist_tile,run,RUN_SCRIPT=$(SCRIPTS)/block_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=$$corner); \
+	  cp $(hist_tile_RESULTS)/hist_tile_$$corner.lib $(TILE_VIEWS)/hist_tile_$$corner.lib; \
+	done
+	cp $(hist_tile_RESULTS)/hist_tile.lef $@
+
+.PHONY: views-tile
+views-tile: $(TILE_VIEWS)/hist_tile.lef
+
+# Top
+moorhen_hist_SETTINGS = TILE_VIEWS=$(TILE_VIEWS)
+moorhen_hist_PICTURE_LEFS = $(TILE_VIEWS)/hist_tile.lef
+moorhen_hist_EXTRA_SYNTH = $(TILE_VIEWS)/hist_tile.lef $(TILE_VIEWS)/hist_tile_slow.lib \
+  $(TILE_VIEWS)/hist_tile_typ.lib $(TILE_VIEWS)/hist_tile_fast.lib
+$(eval $(call level,moorhen_hist,top,design.json,$(ROOT)/flow/moorhen_hist/func.sdc))
+$(BUILD)/moorhen_hist/stamps/synth.sha: | $(TILE_VIEWS)/hist_tile.lef
+
+# Everything from committed files
+.PHONY: all signoff
+all: final-tile views-tile final-top
+
+signoff: all
+	signoff run signoff/hist_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/hist_tile
+	signoff run signoff/moorhen_hist.toml -j $(NUM_CORES) --out $(BUILD)/signoff/moorhen_hist
+
+# Continuous integration: the tile through placement with its checks
+.PHONY: ci
+ci: place-tile check-floorplan-tile
+	signoff run signoff/hist_tile.toml -j $(NUM_CORES) --early $(BUILD)/hist_tile/placed.odb \
+	  --out $(BUILD)/signoff/hist_tile.early
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/kit $(BUILD)/hist_tile $(BUILD)/moorhen_hist

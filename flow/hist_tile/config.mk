@@ -1,0 +1,27 @@
+# Histogram tile
+
+export DESIGN_NAME = hist_tile
+export DESIGN_NICKNAME = hist_tile
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+TILE_DIR = $(FLOW_DIR)/hist_tile
+
+# Sources and constraints
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON_EXE) -c \
+  "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/hist_tile.json'))['files']))"))
+export MODE_SDC = $(TILE_DIR)/func.sdc
+export SDC_FILE ?= $(FLOW_DIR)/scripts/flow_constraints.tcl
+export FLOW_SDC = $(SDC_FILE)
+
+# Floorplan: the core is sized from the synthesized area at 52% of the
+# logic band, with its width set by the SRAM pair
+export UTILIZATION_TARGET = 52
+export SRAM_GAP_UM = 10
+export SRAM_HALO_UM = 8
+export PRE_FLOORPLAN_TCL = $(TILE_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TILE_DIR)/macros.tcl
+export PDN_TCL = $(TILE_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(TILE_DIR)/pins.tcl
+export SCAN_CHAINS = pix_clk:0 pix_clk:1

@@ -1,0 +1,43 @@
+# Moorhen-HIST top level
+
+export DESIGN_NAME = moorhen_hist
+export DESIGN_NICKNAME = moorhen_hist
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+TOP_DIR = $(FLOW_DIR)/moorhen_hist
+
+# Sources and constraints, the tile's own module left out since the tile
+# comes in as a macro
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/hist_tile.sv,$(shell $(PYTHON_EXE) -c \
+  "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))")))
+export MODE_SDC = $(TOP_DIR)/func.sdc
+export SDC_FILE ?= $(FLOW_DIR)/scripts/flow_constraints.tcl
+export FLOW_SDC = $(SDC_FILE)
+
+# Tile views, written from the tile's own run one corner at a time. The
+# Liberty in ADDITIONAL_LIBS makes synthesis keep the tile as a black box.
+TILE_VIEWS ?= $(BUILD_DIR)/hist_tile/views
+export TILE_NAME = hist_tile
+export ADDITIONAL_LEFS += $(TILE_VIEWS)/hist_tile.lef
+export ADDITIONAL_SLOW_LIBS += $(TILE_VIEWS)/hist_tile_slow.lib
+export ADDITIONAL_FAST_LIBS += $(TILE_VIEWS)/hist_tile_fast.lib
+export ADDITIONAL_TYP_LIBS += $(TILE_VIEWS)/hist_tile_typ.lib
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/hist_tile_slow.lib
+export ADDITIONAL_GDS += $(BUILD_DIR)/hist_tile/final.gds
+
+# Floorplan: a 2:1 die of four tiles around the spine, which holds the
+# top's cells at 58%, with plain channels between the tiles
+export UTILIZATION_TARGET = 58
+export CHANNEL_UM = 30
+export CORE_MARGIN_UM = 20
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export POST_TAPCELL_TCL = $(TOP_DIR)/root_gates.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.66
+export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export SCAN_CHAINS = pix_clk:8 pix_clk:9 mcu_clk:10
+export SCAN_TAIL_EXCLUDE = */stage1$$*

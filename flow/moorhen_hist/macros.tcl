@@ -1,0 +1,62 @@
+# Tile placement
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set channel [expr { round($::env(CHANNEL_UM) * $units) }]
+set track [expr { round(0.42 * $units) }]
+
+# Find the four tiles by master; tile t sits in row t / 2 (north first)
+# and column t % 2 (west first)
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != $::env(TILE_NAME) } {
+    continue
+  }
+  if { ![regexp {u_tile(\d)$} [$inst getName] -> index] } {
+    error "macros: cannot read the tile index from [$inst getName]"
+  }
+  dict set tiles $index $inst
+}
+if { [lsort [dict keys $tiles]] != {0 1 2 3} } {
+  error "macros: expected tiles 0 to 3, found [dict keys $tiles]"
+}
+
+# Place the rows either side of a channel at the core's middle, west
+# tiles mirrored so that their pins face the spine like the east ones
+set middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
+dict for {index inst} $tiles {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set row [expr { $index / 2 }]
+  set column [expr { $index % 2 }]
+  set x [expr { $column == 0 ? [$core xMin] : [$core xMax] - $width }]
+  if { $row == 0 } {
+    set y [expr { ($middle + $channel / 2 + $track - 1) / $track * $track }]
+  } else {
+    set y [expr { ($middle - $channel / 2 - $height) / $track * $track }]
+  }
+  set orientation [expr { $column == 0 ? "MY" : "R0" }]
+  place_macro -macro_name [$inst getName] -location [list [expr { double($x) / $units }] \
+    [expr { double($y) / $units }]] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts "macros: [$inst getName] at [expr { double($x) / $units }] [expr { double($y) / $units }] $orientation"
+}
+
+# Keep cells out of the channels and the strips beside the tile rows,
+# which carry only repeaters
+foreach column {0 1} {
+  set north [dict get $tiles $column]
+  set south [dict get $tiles [expr { $column + 2 }]]
+  set x1 [[$north getBBox] xMin]
+  set x2 [[$north getBBox] xMax]
+  foreach {low high} [list [[$south getBBox] yMax] [[$north getBBox] yMin] \
+                          [[$north getBBox] yMax] [$core yMax] \
+                          [$core yMin] [[$south getBBox] yMin]] {
+    if { $high > $low } {
+      set blockage [odb::dbBlockage_create $block $x1 $low $x2 $high]
+      $blockage setSoft
+    }
+  }
+}

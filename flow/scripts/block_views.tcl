@@ -1,0 +1,27 @@
+# Timing views of a hardened block
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set stem $::env(VIEW_SOURCE)
+set corner $::env(CORNERS)
+load_design $stem.odb $stem.sdc
+
+# Read the constraints with the tree built and the stage's parasitics
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+if { [file exists $::env(RESULTS_DIR)/$stem.spef] } {
+  read_spef $::env(RESULTS_DIR)/$stem.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Drop the input drivers, which write_timing_model counts into every arc,
+# and the source latency, which the top brings itself
+set_drive 0 [all_inputs]
+set_clock_latency -source 0 [all_clocks]
+
+# Write this corner's Liberty and the abstract
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+puts "block_views: $::env(DESIGN_NAME) $corner from $stem"

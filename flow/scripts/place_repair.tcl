@@ -1,0 +1,14 @@
+# Setup repair at placement
+
+source $::env(FLOW_DIR)/scripts/rebuffer_chains.tcl
+
+# Repair setup on ideal clocks with the placement margin, so that the
+# tree starts from paths that have room for its skew
+set margin [list -setup_margin $::env(SETUP_MARGIN_PLACE) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp]
+log_cmd repair_timing -setup {*}$margin
+
+# Remove rebuffer chains and repair again without the buffer move
+remove_rebuffer_chains
+log_cmd repair_timing -setup {*}$margin -sequence $::env(SETUP_SEQUENCE_NO_BUFFER)
+report_worst_slack -max
+report_tns
