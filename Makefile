@@ -128,6 +128,11 @@ $(BUILD)/$(1)/placed_timing.txt: $(BUILD)/$(1)/placed.odb $(SCRIPTS)/timing_repo
 	$$(call orfs,$(1),run,$$($(1)_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/timing_report.tcl RUN_LOG_NAME_STEM=3_timing \
 	  REPORT_STAGE=3_place REPORT_CORNER=slow REPORT_PATHS=10 REPORT_FILE=$$@)
 
+# Timing after the clock tree at the slow corner
+$(BUILD)/$(1)/cts_timing.txt: $(BUILD)/$(1)/cts.odb $(SCRIPTS)/timing_report.tcl
+	$$(call orfs,$(1),run,$$($(1)_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/timing_report.tcl RUN_LOG_NAME_STEM=4_timing \
+	  REPORT_STAGE=4_cts REPORT_CORNER=slow REPORT_PATHS=10 REPORT_FILE=$$@)
+
 # Picture of the placed design
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.odb $(SCRIPTS)/layout_picture.py
 	PICTURE_ODB=$$< PICTURE_DEF=$(BUILD)/$(1)/placed.def \
@@ -136,8 +141,9 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.odb $(SCRIPTS)/layout_picture.py
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$($(1)_PICTURE_LEFS)" \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$$@
 
-.PHONY: timing-$(2) picture-$(2)
+.PHONY: timing-$(2) cts-timing-$(2) picture-$(2)
 timing-$(2): $(BUILD)/$(1)/placed_timing.txt
+cts-timing-$(2): $(BUILD)/$(1)/cts_timing.txt
 picture-$(2): $(BUILD)/$(1)/placed.png
 
 # Floorplan and scan targets on the placed database
@@ -191,11 +197,8 @@ signoff: all
 	signoff run signoff/hist_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/hist_tile
 	signoff run signoff/moorhen_hist.toml -j $(NUM_CORES) --out $(BUILD)/signoff/moorhen_hist
 
-# Continuous integration: the tile through placement with its checks
-.PHONY: ci
-ci: place-tile check-floorplan-tile
-	signoff run signoff/hist_tile.toml -j $(NUM_CORES) --early $(BUILD)/hist_tile/placed.odb \
-	  --out $(BUILD)/signoff/hist_tile.early
+# Continuous integration: see flow/ci/ci.mk
+include $(ROOT)/flow/ci/ci.mk
 
 .PHONY: clean
 clean:

@@ -25,7 +25,7 @@ def load_flat(netlist, top, libs):
     with tempfile.TemporaryDirectory() as scratch:
         out = os.path.join(scratch, "flat.json")
         reads = "; ".join(f"read_liberty -lib {lib}" for lib in libs)
-        script = f"{reads}; read_verilog -sv {netlist}; hierarchy -top {top}; flatten; write_json {out}"
+        script = f"{reads}; read_verilog -sv {netlist}; hierarchy -top {top}; setattr -mod -unset keep_hierarchy; setattr -unset keep_hierarchy; flatten; write_json {out}"
         result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
         if result.returncode != 0:
             sys.exit(f"clock_gating: yosys failed on {netlist}\n{result.stderr}")

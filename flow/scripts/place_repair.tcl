@@ -12,3 +12,6 @@ remove_rebuffer_chains
 log_cmd repair_timing -setup {*}$margin -sequence $::env(SETUP_SEQUENCE_NO_BUFFER)
 report_worst_slack -max
 report_tns
+
+# Connect the supply pins of the cells that repair added
+global_connect

@@ -36,3 +36,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Connect the supply pins of the cells that repair added
+global_connect

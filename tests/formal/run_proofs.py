@@ -48,6 +48,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, default=ROOT / "build/formal")
     parser.add_argument("--only", action="append", help="proof file stem, such as read_sum")
+    parser.add_argument("--task", action="append", help="sby task, such as bmc")
     args = parser.parse_args()
     if shutil.which("sby") is None:
         sys.exit("FAIL: sby not found")
@@ -55,6 +56,8 @@ def main():
     results = []
     for proof, task, limit in TASKS:
         if args.only and Path(proof).stem not in args.only:
+            continue
+        if args.task and task not in args.task:
             continue
         results.append((f"{proof} {task}", run_task(args.out.resolve(), proof, task, limit)))
 
