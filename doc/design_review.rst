@@ -6,12 +6,14 @@ specification and the plan to go on. The first review took the first version of 
 (rows R1 to R6), and the second took the plan with those fixes (rows S1 to S3). Each row
 is a fault that was shown with a concrete failing case, and the plan was fixed for every
 one of them. The fixes are described as the design in the Moorhen-HIST specification and
-the Moorhen-HIST interface. The tests are in the top-level testbench
-(``tb/moorhen_hist_tb.sv``) and in the unit tests and proofs under ``tests/``.
+the Moorhen-HIST interface. The tests are the top-level testbench
+(``tb/moorhen_hist_tb.sv``), the unit tests, proofs and four-state check under
+``tests/``, and the flow's own checks. A testbench run is named as ``test=NAME``, and a
+step of a run by the name that the run prints when the step starts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 30 8 30 27
 
    * - Id
      - Failing case
@@ -27,10 +29,13 @@ the Moorhen-HIST interface. The tests are in the top-level testbench
      - High
      - The pending configuration sits in the tiles. The die is solved from three
        conditions at once (tile area at 52%, spine area at 58%, 2:1 outline with each
-       tile at least as wide as its SRAM pair) and solved again with the areas of the
-       first synthesis.
-     - The derivation in the specification, section Floorplan, and the CI floorplan
-       check of utilization on the placed tile and top
+       tile at least as wide as its SRAM pair), from the areas of each synthesis. As
+       built, the three can't all hold. The tiles stay at 52% and the die at 2:1, and
+       132.5 um of the top's core height holds no tile
+     - The derivation and the floorplan as built in the specification, section
+       Floorplan. ``flow/check_floorplan.tcl`` on the placed tile and top: starting
+       utilization (52% within 1.0 point, 58% within 1.5 points), macro orientation and
+       keep-outs, pin sides, supply pins and grid layers, scan chains
    * - R2
      - With one pending copy in the top, loaded about 270 cycles after ``pix_eof``, a
        window moved by two packets at cycles 262 and 274 gave the next frame the new x
@@ -40,8 +45,10 @@ the Moorhen-HIST interface. The tests are in the top-level testbench
      - Each tile holds pending and active configuration. The decoder writes pending
        only after a packet's CRC passes, and active loads from pending in one clock at
        the frame's copy cycle, with the exact rule of row S2.
-     - Testbench runs with packets at the end of blanking and across a frame's first
-       pair, compared with the model
+     - ``test=packets``, steps ``R2 packet at the end of blanking``, ``R2 packet
+       across the first pair``, ``two packets split`` and ``short blanking copy``,
+       compared with the model. ``test=workload`` moves a window in blanking. Top unit
+       test, stand-in run ``boundary``
    * - R3
      - After ``pix_rst_n`` alone, the pixel half of a toggle pair returned to 0 while the
        other half stayed at 1. The ``mcu_`` side then saw a response without a request,
@@ -51,21 +58,28 @@ the Moorhen-HIST interface. The tests are in the top-level testbench
      - Four-phase level handshakes for the request, the response and the frame event,
        so a level that a reset returns to 0 is never an event. Each domain receives the
        other domain's reset through a ``sync_2ff`` of its own.
-     - Testbench runs with each reset alone in mid-transfer, at each cycle of a
-       crossing, and with a request in the first cycle after each reset. The read
-       channel's unit test with both resets at each phase
+     - ``test=resets_pix``, steps ``R3 pix_rst_n in traffic`` and ``R3 pix_rst_n at
+       each cycle of a read`` (40 offsets, one ``pix_clk`` period apart).
+       ``test=resets_mcu``, steps ``R3 mcu_rst_n in traffic`` and ``R3 mcu_rst_n at
+       each cycle of a read`` (48 offsets). ``test=resets_both`` (random start,
+       overlapping, during a read, each alone). Top unit test, stand-in runs ``reset``
+       (pixel, microcontroller, both, and a short microcontroller reset at 120 offsets
+       across a read, at three ``mcu_clk`` phases, each followed by a read at the first
+       ready edge). The four-state check ``tests/xcheck/run.sh``
    * - R4
      - With ``pix_rst_n`` asserted 1 ns after an ``mcu_clk`` edge, the ``mcu_`` side saw
        the reset only three edges later, so requests at 19, 39 and 59 ns were accepted
        while the logic behind the port was in reset. A longer reset can't shorten that
        window.
      - Medium
-     - ``mcu_req_ready`` is a register on ``mcu_clk``. A request accepted in the
-       synchronizer's latency after a pixel reset is answered with ``mcu_rsp_error``, and
-       the interface states that window.
-     - Testbench run asserting ``pix_rst_n`` at each phase of ``mcu_clk`` with
-       ``mcu_req_valid`` high, checking that every accepted request gets exactly one
-       response
+     - The plan's fix, an asynchronous drop of ``mcu_req_ready``, was replaced by the
+       interface's rule (row S1). A request accepted in the synchronizer window after a
+       pixel reset, at most 3 ``mcu_clk`` edges, is answered with ``mcu_rsp_error``,
+       and ``mcu_req_ready`` is low after that window.
+     - ``test=resets_pix``, step ``R4 pix_rst_n at each phase of mcu_clk`` (20 offsets,
+       1 ns apart, with a request held). The testbench fails an error response to a
+       request accepted after the third edge, an acceptance after it while the pixel
+       side is in reset, and an outstanding request left without a response
    * - R5
      - In a flat region an update's port A read met the port B write of the update three
        slots earlier, to the same word at the same edge, in every cycle (about 470,000
@@ -74,9 +88,10 @@ the Moorhen-HIST interface. The tests are in the top-level testbench
      - Medium
      - On a match with an update in flight the port A read is not issued (``A_MEN``
        low), because forwarding replaces its data anyway.
-     - Assertion in ``sram_2p_256x32`` that port A never reads the word that port B
-       writes at the same edge. Unit test of ``bank_update`` with same-bin runs and
-       strides of 1 to 4. Testbench runs with long same-bin runs
+     - Assertion ``same_word_access`` in ``sram_2p_256x32``. Tile unit test
+       ``bank_update`` (same-bin runs of 1 to 40, strides 1 to 4 with bubbles, random
+       bins), which must also catch four broken forwards. Tile unit tests ``hist_tile``
+       with ``WINDOWS`` 4 and 2. ``test=bins``, step ``R5 same-bin runs``
    * - R6
      - Both lanes counting one bin of a frame whose ``pix_eof`` never came pass 2^31
        after about 1,166 frames each, and the 32-bit read sum wrapped to a small number.
@@ -84,8 +99,12 @@ the Moorhen-HIST interface. The tests are in the top-level testbench
      - Medium
      - Counters and the read sum saturate at all ones. A ``pix_sof`` inside an open
        frame closes it and sets ``missing_eof``.
-     - Formal proof of the saturating increment and of ``read_sum`` near 2^31 and 2^32
-       (smtbmc with z3). Testbench run with a missing ``pix_eof``
+     - Proof of ``read_sum`` by k-induction (smtbmc with z3), with covers at 2^31 and
+       2^32. Bounded proof of ``bank_update`` counts (smtbmc with z3), which passes.
+       The unbounded proof of ``bank_update`` (abc pdr) was undecided after 30 minutes
+       and is listed as a miss. Tile unit test ``bank_update``, saturation phase.
+       ``test=frames``, step ``R6 missing eof``. No testbench run reaches 2^32 in one
+       bin
    * - S1
      - The pixel reset cleared ``mcu_req_ready`` asynchronously. Asserted a few ns before
        an ``mcu_clk`` edge at which the controller saw ``mcu_req_valid`` and
@@ -97,9 +116,9 @@ the Moorhen-HIST interface. The tests are in the top-level testbench
        its assertion and its release synchronized. ``mcu_req_ready`` is a register on
        ``mcu_clk``, and requests accepted in the synchronizer's latency after a pixel
        reset get ``mcu_rsp_error``.
-     - Testbench test with ``pix_rst_n`` a few ns before an ``mcu_clk`` edge while
-       ``mcu_req_valid`` and ``mcu_req_ready`` are high, and the reset phase sweep. The
-       clock-domain crossing check of sign-off
+     - ``test=resets_pix``, step ``R4 pix_rst_n just before an accepting edge`` (6
+       offsets), and the phase sweep of row R4. Top unit test, stand-in runs ``reset``.
+       The clock-domain crossing check of sign-off
    * - S2
      - The copy waited for a commit in progress, and the wait could be longer than the
        input pipeline delays the first pair before the first stage that uses the
@@ -108,9 +127,11 @@ the Moorhen-HIST interface. The tests are in the top-level testbench
      - A packet carries at most 4 payload words, the decoder never starts a commit that
        could straddle a copy, and a packet whose ``pkt_eop`` is at cycle ``k`` applies to
        the frame with copy cycle ``C >= k + 8``, else to the next frame.
-     - Unit test of ``packet_decoder`` at ``C = k + 7`` and ``C = k + 8`` for every
-       packet length. Testbench test with a multi-word packet whose CRC passes just
-       before ``pix_sof``
+     - Top unit test ``packet_decoder`` (copy boundary at 8 cycles after the last
+       byte, back-to-back packets around copies, the deepest queue) and stand-in run
+       ``boundary`` (copies 5 to 10 cycles after the last byte, packets of 1 and 4
+       words, normal and in-window copies). ``test=packets``, steps ``K rule at k+8``,
+       ``K rule at k+7`` and ``long packet just before the first pair``
    * - S3
      - ``mcu_irq`` fell when the status was read. A swap that landed between the pixel
        side's status sample and that clear was lost, and firmware missed that frame.
@@ -118,7 +139,10 @@ the Moorhen-HIST interface. The tests are in the top-level testbench
      - ``mcu_irq`` is cleared at the acceptance of a ``FRAME`` request, before the
        status is sampled, and an event at that edge or later sets it again. An extra
        interrupt for a frame already seen is possible, and none is lost.
-     - Testbench test with a ``FRAME`` read racing a swap
+     - ``test=readout``, step ``FRAME read racing a swap`` (48 delays after a close,
+       9.1 ns apart). ``test=random1`` and ``test=random2`` check that no interrupt is
+       lost. Top unit test, stand-in runs ``irq`` (a ``FRAME`` request swept across
+       the edge at which the event arrives, at two ``mcu_clk`` phases)
 
 The first review also recomputed these budgets and found that they hold: the SRAM read
 path, the forwarding loop, the west input hop, the root gate enable, the five clocks
@@ -129,21 +153,95 @@ corner, which costs cells but not timing.
 Testbench runs
 --------------
 
-The testbench prints the name of each run. The runs that cover the rows above are
-listed here by those names.
+Each run of the testbench plays a script from ``tests/cases`` with its seed and checks
+every response against the reference model. The rows that each run covers are listed
+below.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rows
-     - Runs
-   * - R2, S2
-     - testbench run ``<name>``
-   * - R3, R4, S1
-     - testbench run ``<name>``
-   * - R5
-     - testbench run ``<name>``
-   * - R6
-     - testbench run ``<name>``
-   * - S3
-     - testbench run ``<name>``
+   * - Run
+     - Seed
+     - Content
+     - Rows
+   * - ``test=workload``
+     - 1
+     - Six frames of 16 lines while firmware reads one tile per frame, a window moved
+       in blanking, the throughput figure
+     - R2
+   * - ``test=idle``
+     - 2
+     - Panel self-refresh with reads running, then wake-up
+     - 
+   * - ``test=bins``
+     - 3
+     - Same-bin runs and strides, every source, window priority and edges, coordinate
+       saturation
+     - R5
+   * - ``test=readout``
+     - 4
+     - Full readout with back-pressure, reads at swaps, ``FRAME`` reads racing a swap
+     - S3
+   * - ``test=packets``
+     - 5
+     - Good and rejected packets, the ``K = 8`` boundary, packets in blanking and
+       across the first pair, a packet over a dropped frame
+     - R2, S2
+   * - ``test=frames``
+     - 6
+     - Missing and repeated flags, short blanking, dropped frames, stray pairs, count
+       saturation
+     - R6
+   * - ``test=resets_pix``
+     - 7
+     - ``pix_rst_n`` in traffic, at the minimum length, at each cycle of a read, at
+       each phase of ``mcu_clk`` and just before an accepting edge
+     - R3, R4, S1
+   * - ``test=resets_mcu``
+     - 8
+     - ``mcu_rst_n`` in traffic, at the minimum length, at each cycle of a read, and
+       its effect on the interrupt
+     - R3
+   * - ``test=resets_both``
+     - 9
+     - Both resets from a random start, overlapping, during a read, and each alone
+     - R3
+   * - ``test=random1``
+     - 10
+     - Random frames, packets and protocol errors with random reads and back-pressure
+     - S3
+   * - ``test=random2``
+     - 11
+     - As ``random1``, without back-pressure
+     - S3
+
+Other checks
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Content
+     - Rows
+   * - Tile unit tests (``tests/unit/tile/run_tests.py``)
+     - ``bank_update`` against a reference count, the same test against four broken
+       forwards, ``hist_tile`` with ``WINDOWS`` 4 and 2 on Verilator and Icarus
+     - R5, R6
+   * - Top unit tests (``tests/unit/top/run.sh``)
+     - ``packet_decoder``, the top with a tile stand-in (runs ``boundary``,
+       ``gating``, ``irq`` and ``reset``), a smoke test with the real tile, and a
+       synthesis of the top
+     - R2, R3, S1, S2, S3
+   * - Proofs (``tests/formal``)
+     - ``read_sum`` proved by k-induction on smtbmc with z3. ``bank_update`` bounded
+       proof on smtbmc with z3 passes. ``bank_update`` unbounded proof on abc pdr,
+       undecided after 30 minutes, a listed miss
+     - R6
+   * - Four-state check (``tests/xcheck/run.sh``)
+     - No ``mcu_`` output and no tile status or read-valid output unknown in the 200
+       ``mcu_clk`` cycles after a 200 ns reset, in Icarus with the kit's models
+     - R3
+   * - Floorplan check (``flow/check_floorplan.tcl``)
+     - The floorplan as built against its targets, on the placed tile and top
+     - R1

@@ -12,7 +12,8 @@ block expects of its neighbours and what you receive.
 Pins and sides
 --------------
 
-The outline is a 2:1 rectangle (planned 3,117 x 1,558 um) and is fixed at RTL freeze.
+The outline is a 2:1 rectangle, 3,067.20 x 1,530.90 um as placed. It is fixed at RTL
+freeze, which has not been declared, so it can still change.
 
 .. list-table::
    :header-rows: 1
@@ -26,25 +27,26 @@ The outline is a 2:1 rectangle (planned 3,117 x 1,558 um) and is fixed at RTL fr
        ``pix_data0``, ``pix_data1``, ``pkt_valid``, ``pkt_sop``, ``pkt_eop``,
        ``pkt_data``
      - 77
-     - Metal3 and Metal5, grouped at mid-height (the mouth of the west channel)
+     - Metal3 and Metal5, at mid-height in the mouth of the west channel (y 750.12 to
+       780.78 um)
    * - North
      - ``mcu_clk``, ``mcu_rst_n``, ``mcu_req_valid``, ``mcu_req_ready``,
        ``mcu_req_addr``, ``mcu_rsp_valid``, ``mcu_rsp_ready``, ``mcu_rsp_data``,
        ``mcu_rsp_error``, ``mcu_irq``
      - 51
-     - Metal2 and Metal4, at the middle of the edge
+     - Metal2, over the spine (x 1,445.76 to 1,621.44 um)
    * - South
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - 24
-     - Metal2 and Metal4, at the middle of the edge
+     - Metal2, over the spine
    * - Ring
      - VDD, VSS
      - 2
-     - TopMetal1 and TopMetal2 ring around the core
+     - TopMetal1 and TopMetal2, on the ring around the core
 
-Signals use Metal1 to Metal5 inside the block, and its power grid uses TopMetal1 and
-TopMetal2 across the whole die. The LEF therefore obstructs every layer over the block,
-so route chip-level nets around it.
+Signals are routed on Metal2 to Metal5 inside the block, and its power grid uses
+TopMetal1 and TopMetal2 across the whole die. Route chip-level nets around the block,
+because it uses every layer up to TopMetal2 over its whole area.
 
 Clocks
 ------
@@ -67,7 +69,6 @@ Clocks
 
 The two clocks need no phase relation. Every crossing between them is synchronized
 inside the block, so you need no constraint between them beyond the block's own SDC.
-The block's Liberty views give its timing at the pins with its clock trees included.
 
 Resets
 ------
@@ -91,7 +92,7 @@ The block takes a pair of pixels in every cycle and never stalls. Its inputs may
 up to 2.6 ns after the ``pix_clk`` edge at the pins, as from an adjacent receiver that
 drives them from flops (the constraints model its drivers as ``sg13g2_buf_4``). Place the
 receiver's output flops close to the west edge of the block, because the inputs then run
-about 1,460 um inside the block before their first register.
+about 1,450 um inside the block before their first register.
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +128,10 @@ straight from a flop.
 
 The controller must accept a response with ``mcu_rsp_error`` set (after a pixel reset,
 or for an unmapped address) and must not rely on ``mcu_req_ready`` being high in any
-particular cycle. A read takes about 14 ``mcu_clk`` cycles from acceptance to the next
-``mcu_req_ready``, so reading all 1,024 bins and the status words takes about 0.3 ms,
-well inside one frame.
+particular cycle. When the controller takes each response at once, a bin read takes
+11 to 12 ``mcu_clk`` cycles from acceptance to the next ``mcu_req_ready`` and a status
+read 8 to 9 (RTL simulation), so reading all 1,024 bins and the status words takes
+about 0.25 ms, well inside one frame.
 
 Firmware
 --------
@@ -159,15 +161,17 @@ Power
 -----
 
 The block has one supply (VDD at 1.2 V nominal, characterized from 1.08 V to 1.32 V)
-and connects to the chip's grid at its ring. Its static IR drop is held within 3% per
-rail from the ring to every cell, so your grid's drop up to the ring adds to that
-figure. During panel self-refresh (clock running, no valid pixels) the root clock gates
-stop the tiles.
+and connects to the chip's grid at its ring. Its static IR drop is budgeted at 3% per
+rail from the ring to every cell (2.0% inside a tile and 1.0% in the top), so your
+grid's drop up to the ring adds to that figure. During panel self-refresh (clock
+running, no valid pixels) the root clock gates stop the tiles.
 
 Views delivered
 ---------------
 
-The Makefile builds every view from the repository.
+The views below are the hand-off set. The Makefile builds the layout, netlist and
+constraints of both levels and the tile's abstract and Liberty views. The top's
+abstract, Liberty views and parasitics are not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +187,8 @@ The Makefile builds every view from the repository.
      - 
    * - Timing
      - ``moorhen_hist_slow.lib``, ``moorhen_hist_typ.lib``, ``moorhen_hist_fast.lib``
-     - Slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V -55 C
+     - Slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V (cells at -40 C, SRAMs at
+       -55 C)
    * - Netlist
      - ``moorhen_hist.v`` and ``hist_tile.v``
      - 
