@@ -62,8 +62,8 @@ $(1)_FLOORPLAN_INPUTS = $$($(1)_STAMPS)/synth.sha $$(addprefix $(ROOT)/flow/$(1)
   $(SCRIPTS)/make_tracks.tcl $(SCRIPTS)/fastroute.tcl $(SCRIPTS)/scan_replace.tcl $(SCRIPTS)/tapcell.tcl \
   $(SCRIPTS)/cell_area.tcl
 $(1)_PLACE_INPUTS = $$($(1)_STAMPS)/floorplan.sha $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/clock_source.tcl \
-  $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/rebuffer_chains.tcl
-$(1)_CTS_INPUTS = $$($(1)_STAMPS)/place.sha $(SCRIPTS)/post_cts.tcl
+  $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/rebuffer_chains.tcl $$(wildcard $(ROOT)/flow/$(1)/channels.tcl $(ROOT)/flow/$(1)/channel_fence.tcl)
+$(1)_CTS_INPUTS = $$($(1)_STAMPS)/place.sha $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/early_clock.tcl $$(wildcard $(ROOT)/flow/$(1)/lift_fence.tcl)
 $(1)_ROUTE_INPUTS = $$($(1)_STAMPS)/cts.sha $(SCRIPTS)/pre_global_route.tcl
 $(1)_FINAL_INPUTS = $$($(1)_STAMPS)/route.sha
 
@@ -133,18 +133,19 @@ $(BUILD)/$(1)/cts_timing.txt: $(BUILD)/$(1)/cts.odb $(SCRIPTS)/timing_report.tcl
 	$$(call orfs,$(1),run,$$($(1)_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/timing_report.tcl RUN_LOG_NAME_STEM=4_timing \
 	  REPORT_STAGE=4_cts REPORT_CORNER=slow REPORT_PATHS=10 REPORT_FILE=$$@)
 
-# Picture of the placed design
-$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.odb $(SCRIPTS)/layout_picture.py
-	PICTURE_ODB=$$< PICTURE_DEF=$(BUILD)/$(1)/placed.def \
+# Pictures of the placed and the final design, 1,200 pixels wide
+$(BUILD)/$(1)/placed.png $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.odb $(SCRIPTS)/layout_picture.py
+	PICTURE_ODB=$$< PICTURE_DEF=$(BUILD)/$(1)/$$*.def \
 	  $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -no_init -exit $(SCRIPTS)/write_def.tcl
-	klayout -zz -r $(SCRIPTS)/layout_picture.py -rd design=$(BUILD)/$(1)/placed.def \
+	klayout -zz -r $(SCRIPTS)/layout_picture.py -rd design=$(BUILD)/$(1)/$$*.def \
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$($(1)_PICTURE_LEFS)" \
-	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd out=$$@
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd width=1200 -rd out=$$@
 
-.PHONY: timing-$(2) cts-timing-$(2) picture-$(2)
+.PHONY: timing-$(2) cts-timing-$(2) picture-$(2) final-picture-$(2)
 timing-$(2): $(BUILD)/$(1)/placed_timing.txt
 cts-timing-$(2): $(BUILD)/$(1)/cts_timing.txt
 picture-$(2): $(BUILD)/$(1)/placed.png
+final-picture-$(2): $(BUILD)/$(1)/final.png
 
 # Floorplan and scan targets on the placed database
 check-floorplan-$(2): $(BUILD)/$(1)/placed.odb

@@ -44,8 +44,13 @@ export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
 # rebuffer chains and serves at global route
 export SETUP_SEQUENCE_NO_BUFFER = unbuffer,sizeup,swap,clone,split
 
-# Placement
+# Placement. Sign-off extracts the slow corner with the maximum RC, about
+# a tenth over the flow's estimate, so slew and load are repaired with a
+# fifth in hand.
 export GPL_TIMING_DRIVEN = 0
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export MAX_WIRE_UM = 200
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/place_repair.tcl
 

@@ -25,3 +25,7 @@ export PDN_TCL = $(TILE_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(TILE_DIR)/pins.tcl
 export SCAN_CHAINS = pix_clk:0 pix_clk:1
+
+# Clock tree: the SRAM clock pins are hung on an earlier tap of their
+# branch, about 0.5 ns ahead of the bank registers
+export SRAM_CLOCK_LEAD_NS = 0.5

@@ -9,7 +9,7 @@ import sys
 # Stage margins in ns, from placement to sign-off. Hold is repaired only
 # once the clock tree is built.
 SETUP_MARGINS = [("place", 0.40), ("cts", 0.30), ("grt", 0.10), ("final", 0.0)]
-HOLD_MARGINS = [("cts", 0.05), ("grt", 0.03), ("final", 0.0)]
+HOLD_MARGINS = [("cts", 0.08), ("grt", 0.06), ("final", 0.0)]
 
 CLUSTER_SIZE_LIMIT = 8
 CTS_BUF_DISTANCE_UM = 100

@@ -37,7 +37,17 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.66
 export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+export PRE_RESIZE_TCL = $(TOP_DIR)/channels.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/channel_fence.tcl
+
+# Repeat the channel wires every 400 um rather than 200. The reset bypass
+# from pix_rst_n into the tiles has about 1.7 ns after the tree for the
+# 1.4 mm west hop, and each extra repeater on it costs more than it saves.
+export MAX_WIRE_UM = 400
 export IO_PLACER_H = Metal3 Metal5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export SCAN_CHAINS = pix_clk:8 pix_clk:9 mcu_clk:10
 export SCAN_TAIL_EXCLUDE = */stage1$$*
+
+# Clock tree
+export PRE_CTS_TCL = $(TOP_DIR)/lift_fence.tcl

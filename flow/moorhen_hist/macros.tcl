@@ -44,8 +44,10 @@ dict for {index inst} $tiles {
   puts "macros: [$inst getName] at [expr { double($x) / $units }] [expr { double($y) / $units }] $orientation"
 }
 
-# Keep cells out of the channels and the strips beside the tile rows,
-# which carry only repeaters
+# Block the channels and the strips beside the tile rows, which carry
+# only repeaters. The blockages stay hard through global placement, which
+# ignores soft ones and drew input registers into the west channel, and
+# channels.tcl softens them before repair buffers the long wires.
 foreach column {0 1} {
   set north [dict get $tiles $column]
   set south [dict get $tiles [expr { $column + 2 }]]
@@ -55,8 +57,7 @@ foreach column {0 1} {
                           [[$north getBBox] yMax] [$core yMax] \
                           [$core yMin] [[$south getBBox] yMin]] {
     if { $high > $low } {
-      set blockage [odb::dbBlockage_create $block $x1 $low $x2 $high]
-      $blockage setSoft
+      odb::dbBlockage_create $block $x1 $low $x2 $high
     }
   }
 }

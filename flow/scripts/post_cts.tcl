@@ -7,6 +7,14 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock the SRAMs ahead of their bank registers, which gives the read path
+# that lead and eases hold at the SRAM inputs
+if { [env_var_exists_and_non_empty SRAM_CLOCK_LEAD_NS] } {
+  source $::env(FLOW_DIR)/scripts/early_clock.tcl
+  advance_macro_clocks $::env(SRAM_NAME) {A_CLK B_CLK} [expr { $::env(SRAM_CLOCK_LEAD_NS) * 1e-9 }]
+  estimate_parasitics -placement
+}
+
 # Repair setup with the margin of this stage, remove rebuffer chains and
 # repair again without the buffer move
 source $::env(FLOW_DIR)/scripts/rebuffer_chains.tcl
