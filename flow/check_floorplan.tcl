@@ -243,6 +243,31 @@ foreach inst [macros $placed] {
   }
 }
 
+# Check the plain channels between macros of one column, where the
+# targets give a limit
+if { [info exists target(channel_max)] } {
+  set limit [expr { round($target(channel_max) * $units) }]
+  set boxes {}
+  foreach inst [macros $placed] {
+    lappend boxes [box [$inst getBBox]]
+  }
+  foreach a $boxes {
+    foreach b $boxes {
+      lassign $a ax1 ay1 ax2 ay2
+      lassign $b bx1 by1 bx2 by2
+      if { $by1 < $ay2 || $bx1 >= $ax2 || $bx2 <= $ax1 } {
+        continue
+      }
+      set gap [expr { $by1 - $ay2 }]
+      if { $gap > $limit } {
+        fail [format "channel of %.2f um between macros, target at most %s um" [expr { double($gap) / $units }] $target(channel_max)]
+      } else {
+        pass [format "channel of %.2f um between macros" [expr { double($gap) / $units }]]
+      }
+    }
+  }
+}
+
 # Check keep-outs: no cell on a macro or a hard blockage, and only
 # repeaters on a soft one
 set intruders {}

@@ -23,20 +23,20 @@ if { [lsort [dict keys $tiles]] != {0 1 2 3} } {
 }
 
 # Place the rows either side of a channel at the core's middle, west
-# tiles mirrored so that their pins face the spine like the east ones
+# tiles mirrored so that their pins face the spine like the east ones.
+# The south row goes down onto the track grid and the north row follows
+# it by the widest channel on the grid that keeps within the limit.
 set middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
+set tile_height [[[dict get $tiles 0] getMaster] getHeight]
+set south_y [expr { ($middle - $channel / 2 - $tile_height) / $track * $track }]
+set north_y [expr { $south_y + $tile_height + $channel / $track * $track }]
 dict for {index inst} $tiles {
   set master [$inst getMaster]
   set width [$master getWidth]
-  set height [$master getHeight]
   set row [expr { $index / 2 }]
   set column [expr { $index % 2 }]
   set x [expr { $column == 0 ? [$core xMin] : [$core xMax] - $width }]
-  if { $row == 0 } {
-    set y [expr { ($middle + $channel / 2 + $track - 1) / $track * $track }]
-  } else {
-    set y [expr { ($middle - $channel / 2 - $height) / $track * $track }]
-  }
+  set y [expr { $row == 0 ? $north_y : $south_y }]
   set orientation [expr { $column == 0 ? "MY" : "R0" }]
   place_macro -macro_name [$inst getName] -location [list [expr { double($x) / $units }] \
     [expr { double($y) / $units }]] -orientation $orientation -exact

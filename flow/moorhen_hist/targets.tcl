@@ -9,6 +9,7 @@ set target(pin_sides) {pix_* west pkt_* west mcu_* north scan_* south}
 # Tile t in row t / 2 (north first) and column t % 2 (west first), pins
 # facing the spine; the tiles carry no halo of their own
 set target(macro_halo) 0.0
+set target(channel_max) 30.0
 proc macro_position { name } {
   if { ![regexp {u_tile(\d)$} $name -> index] } {
     return ""

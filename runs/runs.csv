@@ -1,0 +1,14 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+r02,2026-12-25,2b10ab5,hist_tile,place,-0.72,-11.4,,,,,r02_tile_placed_read_sum.rst
+r02,2026-12-25,2b10ab5,hist_tile,cts,-0.455,-7.68,0.046,,,,r02_tile_placed_read_sum.rst
+r02,2026-12-25,2b10ab5,hist_tile,global_route,-0.802,-20.9,0.030,0,,305672,r02_tile_placed_read_sum.rst
+r02,2026-12-25,2b10ab5,hist_tile,detailed_route,,,,0,0,,r02_tile_placed_read_sum.rst
+r05,2026-12-25,bd18d4f,hist_tile,place,0.326,0,,,,,r05_tile_signoff.rst
+r05,2026-12-25,bd18d4f,hist_tile,cts,0.283,0,0.066,,,,r05_tile_signoff.rst
+r05,2026-12-25,bd18d4f,hist_tile,global_route,0.019,,,0,,,r05_tile_signoff.rst
+r05,2026-12-25,bd18d4f,hist_tile,signoff run 1 (earlier grid),-0.192,-0.192,0.002,0,1 short,306267,r05_tile_signoff.rst
+r05,2026-12-25,bd18d4f,hist_tile,signoff run 3,0.102,0,0.026,0,0,329060,r05_tile_signoff.rst
+r06,2026-12-25,bd18d4f,moorhen_hist,place,0.356,0,,,,,r06_top_placed.rst
+r06,2026-12-25,bd18d4f,moorhen_hist,cts,0.070,0,0.080,,,,r06_top_placed.rst
+r06b,2026-12-25,HEAD,moorhen_hist,place,0.410,0,,,,,r06_top_placed.rst
+r06b,2026-12-25,HEAD,moorhen_hist,cts,0.118,0,0.077,,,,r06_top_placed.rst
