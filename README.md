@@ -12,9 +12,9 @@ It is implemented on IHP SG13G2 with OpenROAD-flow-scripts.
 
 ![Routed tile, hist_tile (tile sign-off, commit bd18d4f)](doc/pictures/hist_tile_routed.png)
 
-**The design is not signed off.** The tile is routed and passes its sign-off but for
-the recorded figures. The top is placed and through the clock tree, not routed. See
-"Status" below.
+**The design is not signed off.** The tile `hist_tile` is signed off (SIGNOFF PASS,
+commit bd18d4f's flow, figures in runs/signoff.csv). The top is placed and through the
+clock tree, not routed. See "Status" below.
 
 ## Targets and measured results
 
@@ -56,7 +56,8 @@ Closed:
   and the read sum.
 - Constraints by mode for both levels, technology set-up generated from the kit, flow
   scripts, floorplans, power grids and scan stitching of both levels.
-- The tile through GDS. Its sign-off passes every check but `record` (see below).
+- The tile through GDS with SIGNOFF PASS: setup +0.102 ns at slow, hold +0.026 ns at
+  fast, DRC and LVS clean, 0 router violations, IR drop 0.03%, 17.2 mW on the workload.
 - The top placed and through the clock tree at 7.272 ns against views of the routed tile.
 - CI (`make ci`, about 9 minutes at 4 threads) and the own checks of utilization,
   clock gating, idle power, TopMetal2 spacing and the IR share, each seen to fail once on
