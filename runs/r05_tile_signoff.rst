@@ -70,3 +70,10 @@ saturation. The colour matrix product stage follows. Both are the candidates for
 another pipeline stage if margin is wanted.
 
 Routed tile: ``doc/pictures/hist_tile_routed.png``.
+
+After the stale pending row was removed, the same database was run once more with
+``--record`` (run R07)::
+
+    SIGNOFF PASS hist_tile: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Its figures are the baseline in ``runs/signoff.csv``.
