@@ -33,7 +33,7 @@ commit bd18d4f.
 | Starting utilization | tile 52%, top 58% | tile 51.5% at the floorplan (57.5% placed); top spine 58.2% (65.2% placed) | R06, flow/check_floorplan.tcl |
 | Plain channels between tiles | <= 30 um | 29.82 um | R06 |
 | Outline | 2:1 | 3067.20 x 1530.90 um (2.003:1) | R06 |
-| Idle standard-cell power | <= 15% of full load | 4.11% (estimate, see below) | flow/checks/idle_power.py |
+| Idle standard-cell power | <= 15% of full load | 4.13% (3.33 of 80.46 mW, estimate, see below) | flow/checks/idle_power.py on the databases of R05 and R06b |
 | Flops behind clock gates | >= 90% | 97.2% (9,948 of 10,235) | flow/checks/clock_gating.py, commit 9afe1d7 |
 | Static IR drop per rail (2.0% tile, 1.0% top) | <= 3% | tile 0.03%; top not run | tile sign-off |
 | RC correlation with OpenRCX (5% capacitance, 10% delay) | met | not measured | open |
