@@ -29,7 +29,7 @@ record() {
 # Build and run the packet decoder test
 echo "top unit: building packet_decoder_tb"
 if verilator $flags --top-module packet_decoder_tb -Mdir "$out/decoder" -o sim \
-    rtl/packet_decoder.sv rtl/clock_gate.sv tests/unit/top/sg13g2_slgcp_1.sv \
+    rtl/packet_decoder.sv rtl/clock_gate.sv tests/unit/tile/sg13g2_slgcp_1.sv \
     tests/unit/top/packet_decoder_tb.sv > "$out/decoder_build.log" 2>&1; then
     "$out/decoder/sim" > "$out/decoder.log" 2>&1
     cat "$out/decoder.log"
@@ -41,7 +41,7 @@ record packet_decoder "$out/decoder.log"
 # Build the top with the tile stand-in and run each test
 echo "top unit: building top_stand_in_tb"
 if verilator $flags --top-module top_stand_in_tb -Mdir "$out/top" -o sim -Itests/unit/top \
-    $top_files tests/unit/top/sg13g2_slgcp_1.sv tests/unit/top/hist_tile_stand_in.sv \
+    $top_files tests/unit/tile/sg13g2_slgcp_1.sv tests/unit/top/hist_tile_stand_in.sv \
     tests/unit/top/top_stand_in_tb.sv > "$out/top_build.log" 2>&1; then
     built=1
 else
@@ -64,7 +64,7 @@ done
 echo "top unit: building top_real_tile_smoke_tb"
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 if verilator $flags --top-module top_real_tile_smoke_tb -Mdir "$out/smoke" -o sim \
-    $files tests/unit/top/sg13g2_slgcp_1.sv "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+    $files tests/unit/tile/sg13g2_slgcp_1.sv "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     tests/unit/top/top_real_tile_smoke_tb.sv > "$out/smoke_build.log" 2>&1; then
     timeout 1200 "$out/smoke/sim" > "$out/smoke.log" 2>&1
