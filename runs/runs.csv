@@ -13,3 +13,4 @@ r06,2026-12-25,bd18d4f,moorhen_hist,cts,0.070,0,0.080,,,,r06_top_placed.rst
 r06b,2026-12-25,a15a314,moorhen_hist,place,0.410,0,,,,,r06_top_placed.rst
 r06b,2026-12-25,a15a314,moorhen_hist,cts,0.118,0,0.077,,,,r06_top_placed.rst
 r07,2026-12-25,bd18d4f,hist_tile,signoff --record,0.102,0,0.026,0,0,329060,r05_tile_signoff.rst
+r08,2026-12-25,b8fdcf6,moorhen_hist,global_route (stopped),,,,463 gcells,,,r08_top_global_route.rst
