@@ -46,6 +46,7 @@ Next
 
 - Spread each tile's pins over the whole height of its logic band, and put the
   vertical buses on Metal4 with a non-default pitch.
-- Place the broadcast copies beside each tile's pin window, as the plan asks, so that
-  only one copy of the stream runs the length of the spine.
+- Check where the placer put the per-tile broadcast copies. The plan puts each
+  beside its tile's pin window, so that one copy of the stream runs the length of
+  the spine instead of four. This was not read in this run.
 - Judge the change at global route before any detailed route.

@@ -66,7 +66,8 @@ Closed:
 Open (each is listed in [signoff/pending](signoff/pending) with its figure):
 
 - The top is not routed, so it has no GDS, no sign-off run, no IR figure and no
-  flat timing across the hierarchy.
+  flat timing across the hierarchy. Its first global route was stopped with 463
+  overflowing gcells in the spine beside the south tiles' pins (runs/r08).
 - The RC correlation and the global-route-to-signoff margin tables of the flow bring-up
   are not measured. The project's scan shift simulation through every chain is not
   written.
