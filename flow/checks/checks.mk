@@ -8,10 +8,11 @@ CHECK_TOP_ODB ?= $(BUILD)/moorhen_hist/final.odb
 .PHONY: checks check-utilization check-tm2 check-idle-power check-ir-share
 checks: check-utilization check-tm2 check-idle-power check-ir-share
 
-# Starting utilization of each level on its placed database
-check-utilization: $(BUILD)/hist_tile/placed.odb $(BUILD)/moorhen_hist/placed.odb
-	$(PYTHON) $(CHECKS)/utilization.py --odb $(BUILD)/hist_tile/placed.odb
-	$(PYTHON) $(CHECKS)/utilization.py --odb $(BUILD)/moorhen_hist/placed.odb
+# Starting utilization of each level, every cell of its floorplan
+# database over the free core area
+check-utilization: $(BUILD)/hist_tile/floorplan.odb $(BUILD)/moorhen_hist/floorplan.odb
+	$(PYTHON) $(CHECKS)/utilization.py --start --odb $(BUILD)/hist_tile/floorplan.odb
+	$(PYTHON) $(CHECKS)/utilization.py --start --odb $(BUILD)/moorhen_hist/floorplan.odb
 
 # TopMetal2 wide-line spacing on the top's grid
 check-tm2: $(CHECK_TOP_ODB)

@@ -70,6 +70,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="placed or final database of one level")
     parser.add_argument("--config", help="flow configuration, default flow/LEVEL/config.mk")
+    parser.add_argument("--start", action="store_true",
+                        help="floorplan database: count every standard cell, placed or not")
     args = parser.parse_args()
 
     # Open the database
@@ -133,11 +135,14 @@ def main():
         master = inst.getMaster()
         if master.isBlock() or master.getType() in PHYSICAL_TYPES or "decap" in master.getName():
             continue
+        area = master.getWidth() * master.getHeight() / units / units
         if inst.getPlacementStatus() not in ("PLACED", "FIRM", "LOCKED", "COVER"):
             unplaced += 1
+            if args.start:
+                cell_area += area
+                cells += 1
             continue
         box = inst.getBBox()
-        area = master.getWidth() * master.getHeight() / units / units
         centre_x = (box.xMin() + box.xMax()) // 2
         centre_y = (box.yMin() + box.yMax()) // 2
         if any(inside(centre_x, centre_y, rect) for rect in keepouts) or not inside(centre_x, centre_y, core):
@@ -145,7 +150,7 @@ def main():
         else:
             cell_area += area
             cells += 1
-    if unplaced:
+    if unplaced and not args.start:
         fail(f"{unplaced} standard cells are not placed, so this is no placed database")
     if cells == 0:
         fail("no standard cell found in the free area")

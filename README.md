@@ -30,7 +30,7 @@ commit bd18d4f.
 | Scan shift at 25 MHz | slack >= 0 | tile setup +26.1 ns, hold met, chains of 1,035 and 1,036 flops | tile sign-off |
 | Throughput, two pixels per clock without stalls | >= 275 Mpixel/s | 275.03 Mpixel/s (bench_mpixel_per_s) | bench, commit 540464f |
 | Input delays 2.6 ns (pixels, packets), 10 ns (read request), output 10 ns | as stated | constrained as stated, early sign-off passes on both levels | CI |
-| Starting utilization | tile 52%, top 58% | tile 51.5% at the floorplan (57.5% placed); top spine 58.2% (65.2% placed) | R06, flow/check_floorplan.tcl |
+| Starting utilization | tile 52%, top 58% | tile 48.1%, top spine 53.6% on the floorplan databases (57.5% and 65.2% placed) | flow/checks/utilization.py --start, R05 and R06b |
 | Plain channels between tiles | <= 30 um | 29.82 um | R06 |
 | Outline | 2:1 | 3067.20 x 1530.90 um (2.003:1) | R06 |
 | Idle standard-cell power | <= 15% of full load | 4.13% (3.33 of 80.46 mW, estimate, see below) | flow/checks/idle_power.py on the databases of R05 and R06b |
