@@ -24,15 +24,15 @@ commit bd18d4f.
 
 | Target (block implementation specification) | Required | Measured | Source |
 |---|---|---|---|
-| Pixel clock, setup at slow 1.08 V 125 C with 5% OCV, 0.2 ns uncertainty | 7.272 ns, slack >= 0 | tile +0.102 ns (signed off); top +0.118 ns after the clock tree, not routed | tile sign-off (R05); R06 |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | tile +0.026 ns; top +0.077 ns after the tree (slow) | tile sign-off; R06 |
+| Pixel clock, setup at slow 1.08 V 125 C with 5% OCV, 0.2 ns uncertainty | 7.272 ns, slack >= 0 | tile +0.102 ns (signed off); top +0.118 ns after the clock tree, not routed | tile sign-off (R05, R07); R06b |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | tile +0.026 ns; top +0.077 ns after the tree (slow corner only) | tile sign-off; R06b |
 | Microcontroller clock, 50 MHz asynchronous, 0.6 ns uncertainty | slack >= 0 | top only, not routed | R06 |
-| Scan shift at 25 MHz | slack >= 0 | tile setup +26.1 ns, hold met, chains of 1,035 and 1,036 flops | tile sign-off |
+| Scan shift at 25 MHz | slack >= 0 | tile setup +26.19 ns at slow, hold +0.026 ns at fast, chains of 1,035 and 1,036 flops | tile sign-off |
 | Throughput, two pixels per clock without stalls | >= 275 Mpixel/s | 275.03 Mpixel/s (bench_mpixel_per_s) | bench, commit 540464f |
 | Input delays 2.6 ns (pixels, packets), 10 ns (read request), output 10 ns | as stated | constrained as stated, early sign-off passes on both levels | CI |
 | Starting utilization | tile 52%, top 58% | tile 48.1%, top spine 53.6% on the floorplan databases (57.5% and 65.2% placed) | flow/checks/utilization.py --start, R05 and R06b |
-| Plain channels between tiles | <= 30 um | 29.82 um | R06 |
-| Outline | 2:1 | 3067.20 x 1530.90 um (2.003:1) | R06 |
+| Plain channels between tiles | <= 30 um | 29.82 um | R06b |
+| Outline | 2:1 | 3067.20 x 1530.90 um (2.003:1) | R06b |
 | Idle standard-cell power | <= 15% of full load | 4.13% (3.33 of 80.46 mW, estimate, see below) | flow/checks/idle_power.py on the databases of R05 and R06b |
 | Flops behind clock gates | >= 90% | 97.2% (9,948 of 10,235) | flow/checks/clock_gating.py, commit 9afe1d7 |
 | Static IR drop per rail (2.0% tile, 1.0% top) | <= 3% | tile 0.03%; top not run | tile sign-off |
@@ -71,6 +71,9 @@ Open (each is listed in [signoff/pending](signoff/pending) with its figure):
 - The RC correlation and the global-route-to-signoff margin tables of the flow bring-up
   are not measured. The project's scan shift simulation through every chain is not
   written.
+- Starting utilization measured on the floorplan databases is 48.1% in the tile and
+  53.6% in the top's spine, under the 52% and 58% targets. The flow sizes its cores
+  from an estimate that counts a tie cell for every tied pin.
 - The unbounded proof of the bank update (abc pdr) is undecided after 30 minutes.
 - RTL freeze is not declared, and the outline above is not yet fixed. With the real
   areas the 2:1 outline and a 52% tile can't both fill the die height, so 132 um of
@@ -87,7 +90,7 @@ Open (each is listed in [signoff/pending](signoff/pending) with its figure):
 | `make ci` | The test command: lock, design, bench, coverage, mutants, model self-test, unit tests, bounded proofs, four-state reset check, the tile through placement with its floorplan, scan and supply checks, early sign-off of both levels, clock gating coverage |
 | `make place-tile`, `make place-top` | One level through placement (stages: `synth-`, `floorplan-`, `place-`, `cts-`, `route-`, `final-`) |
 | `make all` | Every level to GDS from committed files |
-| `make signoff` | `make all`, then the sign-off command on the tile and the top |
+| `make signoff` | `make all`, then the sign-off command on the tile and the top, the own target checks, every proof and the four-state check |
 
 Every stage rebuilds when the content of its inputs changes. `build/` may be a link to
 a cache folder. The flow runs with 8 threads (`NUM_CORES`).
