@@ -197,12 +197,13 @@ all: final-tile views-tile final-top
 signoff: all
 	signoff run signoff/hist_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/hist_tile
 	signoff run signoff/moorhen_hist.toml -j $(NUM_CORES) --out $(BUILD)/signoff/moorhen_hist
-	$(MAKE) --no-print-directory checks check-clock-gating
+	$(MAKE) --no-print-directory checks check-clock-gating check-scan-tile
 	$(PYTHON) tests/formal/run_proofs.py --out $(BUILD)/formal
 	bash tests/xcheck/run.sh
 
 # Own checks of the targets that sign-off does not measure
 include $(ROOT)/flow/checks/checks.mk
+include $(ROOT)/tests/scan/scan.mk
 
 # Continuous integration: see flow/ci/ci.mk
 include $(ROOT)/flow/ci/ci.mk

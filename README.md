@@ -60,8 +60,8 @@ Closed:
   fast, DRC and LVS clean, 0 router violations, IR drop 0.03%, 17.2 mW on the workload.
 - The top placed and through the clock tree at 7.272 ns against views of the routed tile.
 - CI (`make ci`, about 9 minutes at 4 threads) and the own checks of utilization,
-  clock gating, idle power, TopMetal2 spacing and the IR share, each seen to fail once on
-  a bad input.
+  clock gating, idle power, TopMetal2 spacing, the IR share and the tile's scan flush,
+  each seen to fail once on a bad input.
 
 Open (each is listed in [signoff/pending](signoff/pending) with its figure):
 
@@ -69,8 +69,8 @@ Open (each is listed in [signoff/pending](signoff/pending) with its figure):
   flat timing across the hierarchy. Its first global route was stopped with 463
   overflowing gcells in the spine beside the south tiles' pins (runs/r08).
 - The RC correlation and the global-route-to-signoff margin tables of the flow bring-up
-  are not measured. The project's scan shift simulation through every chain is not
-  written.
+  are not measured. The scan shift simulation covers the tile's two chains (tests/scan), not
+  yet the top's.
 - Starting utilization measured on the floorplan databases is 48.1% in the tile and
   53.6% in the top's spine, under the 52% and 58% targets. The flow sizes its cores
   from an estimate that counts a tie cell for every tied pin.
