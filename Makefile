@@ -58,13 +58,13 @@ $(1)_STAMPS = $(BUILD)/$(1)/stamps
 
 $(1)_SYNTH_INPUTS = $$($(1)_CONFIG) $(COMMON_INPUTS) $(ROOT)/$(3) $$(call design_files,$(3)) $(4) $$($(1)_EXTRA_SYNTH)
 $(1)_FLOORPLAN_INPUTS = $$($(1)_STAMPS)/synth.sha $$(addprefix $(ROOT)/flow/$(1)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl) \
-  $$(wildcard $(ROOT)/flow/$(1)/root_gates.tcl) \
+  $$(wildcard $(ROOT)/flow/$(1)/root_gates.tcl $(ROOT)/flow/$(1)/fastroute.tcl) \
   $(SCRIPTS)/make_tracks.tcl $(SCRIPTS)/fastroute.tcl $(SCRIPTS)/scan_replace.tcl $(SCRIPTS)/tapcell.tcl \
   $(SCRIPTS)/cell_area.tcl
 $(1)_PLACE_INPUTS = $$($(1)_STAMPS)/floorplan.sha $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/clock_source.tcl \
   $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/rebuffer_chains.tcl $$(wildcard $(ROOT)/flow/$(1)/channels.tcl $(ROOT)/flow/$(1)/channel_fence.tcl)
 $(1)_CTS_INPUTS = $$($(1)_STAMPS)/place.sha $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/early_clock.tcl $$(wildcard $(ROOT)/flow/$(1)/lift_fence.tcl)
-$(1)_ROUTE_INPUTS = $$($(1)_STAMPS)/cts.sha $(SCRIPTS)/pre_global_route.tcl
+$(1)_ROUTE_INPUTS = $$($(1)_STAMPS)/cts.sha $(SCRIPTS)/pre_global_route.tcl $$(wildcard $(ROOT)/flow/$(1)/tile_antennas.tcl)
 $(1)_FINAL_INPUTS = $$($(1)_STAMPS)/route.sha
 
 $$($(1)_STAMPS)/synth.sha: FORCE | $(BUILD)/kit/setup.mk
@@ -102,6 +102,11 @@ $(BUILD)/$(1)/cts.odb: $$($(1)_STAMPS)/cts.sha | $(BUILD)/$(1)/placed.odb
 	$$(call orfs,$(1),do-cts,$$($(1)_SETTINGS))
 	cp $$($(1)_RESULTS)/4_cts.odb $$@
 
+# Global route alone, to judge a change before detailed routing
+$(BUILD)/$(1)/global_route.odb: $$($(1)_STAMPS)/route.sha | $(BUILD)/$(1)/cts.odb
+	$$(call orfs,$(1),do-5_1_grt,$$($(1)_SETTINGS))
+	cp $$($(1)_RESULTS)/5_1_grt.odb $$@
+
 # Routing
 $(BUILD)/$(1)/routed.odb: $$($(1)_STAMPS)/route.sha | $(BUILD)/$(1)/cts.odb
 	$$(call orfs,$(1),do-route,$$($(1)_SETTINGS))
@@ -115,11 +120,12 @@ $(BUILD)/$(1)/final.odb: $$($(1)_STAMPS)/final.sha | $(BUILD)/$(1)/routed.odb
 	cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
 	cp $$($(1)_RESULTS)/6_final.sdc $(BUILD)/$(1)/final.sdc
 
-.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) final-$(2) check-floorplan-$(2)
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) grt-$(2) route-$(2) final-$(2) check-floorplan-$(2)
 synth-$(2): $(BUILD)/$(1)/synth.v
 floorplan-$(2): $(BUILD)/$(1)/floorplan.odb
 place-$(2): $(BUILD)/$(1)/placed.odb
 cts-$(2): $(BUILD)/$(1)/cts.odb
+grt-$(2): $(BUILD)/$(1)/global_route.odb
 route-$(2): $(BUILD)/$(1)/routed.odb
 final-$(2): $(BUILD)/$(1)/final.odb
 
@@ -141,9 +147,15 @@ $(BUILD)/$(1)/placed.png $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/%.png: $(BUILD)/
 	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $$($(1)_PICTURE_LEFS)" \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd layers=$(PLATFORM_DIR)/sg13g2.lyp -rd width=1200 -rd out=$$@
 
-.PHONY: timing-$(2) cts-timing-$(2) picture-$(2) final-picture-$(2)
+# Timing at global route at the slow corner
+$(BUILD)/$(1)/grt_timing.txt: $(BUILD)/$(1)/global_route.odb $(SCRIPTS)/timing_report.tcl
+	$$(call orfs,$(1),run,$$($(1)_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/timing_report.tcl RUN_LOG_NAME_STEM=5_timing \
+	  REPORT_STAGE=5_1_grt REPORT_CORNER=slow REPORT_PATHS=10 REPORT_FILE=$$@)
+
+.PHONY: timing-$(2) cts-timing-$(2) grt-timing-$(2) picture-$(2) final-picture-$(2)
 timing-$(2): $(BUILD)/$(1)/placed_timing.txt
 cts-timing-$(2): $(BUILD)/$(1)/cts_timing.txt
+grt-timing-$(2): $(BUILD)/$(1)/grt_timing.txt
 picture-$(2): $(BUILD)/$(1)/placed.png
 final-picture-$(2): $(BUILD)/$(1)/final.png
 

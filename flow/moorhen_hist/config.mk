@@ -51,3 +51,7 @@ export SCAN_TAIL_EXCLUDE = */stage1$$*
 
 # Clock tree
 export PRE_CTS_TCL = $(TOP_DIR)/lift_fence.tcl
+
+# Global route
+export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/tile_antennas.tcl

@@ -8,7 +8,11 @@ if { [string index $stem 0] >= 4 } {
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if { $stem == "5_1_grt" } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set corner $::env(REPORT_CORNER)
 set count $::env(REPORT_PATHS)
