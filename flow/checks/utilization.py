@@ -142,10 +142,15 @@ def main():
                 cell_area += area
                 cells += 1
             continue
+        # Tie cells stand beside their still unplaced loads at the floorplan,
+        # often on a keep-out, so the start counts every cell wherever it is
         box = inst.getBBox()
         centre_x = (box.xMin() + box.xMax()) // 2
         centre_y = (box.yMin() + box.yMax()) // 2
-        if any(inside(centre_x, centre_y, rect) for rect in keepouts) or not inside(centre_x, centre_y, core):
+        if args.start:
+            cell_area += area
+            cells += 1
+        elif any(inside(centre_x, centre_y, rect) for rect in keepouts) or not inside(centre_x, centre_y, core):
             keepout_area += area
         else:
             cell_area += area
@@ -155,8 +160,11 @@ def main():
     if cells == 0:
         fail("no standard cell found in the free area")
     percent = 100.0 * cell_area / free_area
-    print(f"utilization: {cells} standard cells, {cell_area:.0f} um2 in the free area, "
-          f"{keepout_area:.0f} um2 in keep-outs (not counted)")
+    if args.start:
+        print(f"utilization: {cells} standard cells, {cell_area:.0f} um2, counted wherever they stand")
+    else:
+        print(f"utilization: {cells} standard cells, {cell_area:.0f} um2 in the free area, "
+              f"{keepout_area:.0f} um2 in keep-outs (not counted)")
     print(f"FIGURE {level}_utilization_pct {percent:.2f}")
 
     # Judge
