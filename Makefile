@@ -215,6 +215,7 @@ signoff: all
 
 # Own checks of the targets that sign-off does not measure
 include $(ROOT)/flow/checks/checks.mk
+include $(ROOT)/flow/checks/correlation.mk
 include $(ROOT)/tests/scan/scan.mk
 
 # Continuous integration: see flow/ci/ci.mk
