@@ -14,3 +14,5 @@ r06b,2026-12-25,a15a314,moorhen_hist,place,0.410,0,,,,,r06_top_placed.rst
 r06b,2026-12-25,a15a314,moorhen_hist,cts,0.118,0,0.077,,,,r06_top_placed.rst
 r07,2026-12-25,bd18d4f,hist_tile,signoff --record,0.102,0,0.026,0,0,329060,r05_tile_signoff.rst
 r08,2026-12-25,b8fdcf6,moorhen_hist,global_route (stopped),,,,463 gcells,,,r08_top_global_route.rst
+r09,2026-12-25,8180147,moorhen_hist,global_route,-0.149,-0.254,0.060,0,,,r09_top_global_route.rst
+r09,2026-12-25,8180147,moorhen_hist,detailed_route (stopped),,,,0,2,,r09_top_global_route.rst

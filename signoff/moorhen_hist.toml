@@ -1,10 +1,14 @@
 include = "signoff/moorhen_hist.limits.toml"
 design = "design.json"
 
+# Build folder of the top, which a trial run can point elsewhere
+[vars]
+top = "build/moorhen_hist"
+
 [files]
-synth = "build/moorhen_hist/synth.v"
-odb = "build/moorhen_hist/final.odb"
-gds = "build/moorhen_hist/final.gds"
+synth = "$top/synth.v"
+odb = "$top/final.odb"
+gds = "$top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
