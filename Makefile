@@ -199,18 +199,29 @@ moorhen_hist_SETTINGS = TILE_VIEWS=$(TILE_VIEWS)
 moorhen_hist_PICTURE_LEFS = $(TILE_VIEWS)/hist_tile.lef
 moorhen_hist_EXTRA_SYNTH = $(TILE_VIEWS)/hist_tile.lef $(TILE_VIEWS)/hist_tile_slow.lib \
   $(TILE_VIEWS)/hist_tile_typ.lib $(TILE_VIEWS)/hist_tile_fast.lib
-$(eval $(call level,moorhen_hist,top,design.json,$(ROOT)/flow/moorhen_hist/func.sdc))
+$(eval $(call level,moorhen_hist,top,design.json,$(ROOT)/flow/moorhen_hist/func.sdc $(ROOT)/flow/moorhen_hist/flow.sdc))
 $(BUILD)/moorhen_hist/stamps/synth.sha: | $(TILE_VIEWS)/hist_tile.lef
 
 # Everything from committed files
 .PHONY: all signoff
 all: final-tile views-tile final-top
 
-signoff: all
+signoff: signoff-tile signoff-top own-checks
+
+.PHONY: signoff-tile signoff-top own-checks proofs xcheck
+signoff-tile: all
 	signoff run signoff/hist_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/hist_tile
+
+signoff-top: all
 	signoff run signoff/moorhen_hist.toml -j $(NUM_CORES) --out $(BUILD)/signoff/moorhen_hist
-	$(MAKE) --no-print-directory checks check-clock-gating check-scan-tile
+
+own-checks: all checks check-clock-gating check-scan-tile check-scan-top check-scan-top-broken \
+  check-rc-correlation check-margins proofs xcheck
+
+proofs:
 	$(PYTHON) tests/formal/run_proofs.py --out $(BUILD)/formal
+
+xcheck:
 	bash tests/xcheck/run.sh
 
 # Own checks of the targets that sign-off does not measure
