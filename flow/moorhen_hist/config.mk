@@ -10,7 +10,7 @@ TOP_DIR = $(FLOW_DIR)/moorhen_hist
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/hist_tile.sv,$(shell $(PYTHON_EXE) -c \
   "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))")))
 export MODE_SDC = $(TOP_DIR)/func.sdc
-export SDC_FILE ?= $(FLOW_DIR)/scripts/flow_constraints.tcl
+export SDC_FILE ?= $(TOP_DIR)/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Tile views, written from the tile's own run one corner at a time. The
