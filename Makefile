@@ -215,8 +215,8 @@ signoff-tile: all
 signoff-top: all
 	signoff run signoff/moorhen_hist.toml -j $(NUM_CORES) --out $(BUILD)/signoff/moorhen_hist
 
-own-checks: all checks check-clock-gating check-scan-tile check-scan-top check-scan-top-broken \
-  check-rc-correlation check-margins proofs xcheck
+own-checks: all handoff checks check-clock-gating check-scan-tile check-scan-top check-scan-top-broken \
+  check-rc-correlation check-margins check-flat-timing proofs xcheck
 
 proofs:
 	$(PYTHON) tests/formal/run_proofs.py --out $(BUILD)/formal
@@ -227,6 +227,7 @@ xcheck:
 # Own checks of the targets that sign-off does not measure
 include $(ROOT)/flow/checks/checks.mk
 include $(ROOT)/flow/checks/correlation.mk
+include $(ROOT)/flow/views.mk
 include $(ROOT)/tests/scan/scan.mk
 
 # Continuous integration: see flow/ci/ci.mk
@@ -234,4 +235,4 @@ include $(ROOT)/flow/ci/ci.mk
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/kit $(BUILD)/hist_tile $(BUILD)/moorhen_hist
+	rm -rf $(BUILD)/kit $(BUILD)/hist_tile $(BUILD)/moorhen_hist $(BUILD)/handoff $(BUILD)/flat

@@ -27,8 +27,11 @@ sdc = ["flow/moorhen_hist/func.sdc"]
 name = "shift"
 sdc = ["flow/moorhen_hist/shift.sdc"]
 
+# The longest bound is the shift mode's on the reset ports, one shift
+# period, since the tester holds both resets steady while it shifts. Every
+# functional bound is one pixel period.
 [timing]
-max_delay_ns = 7.272
+max_delay_ns = 40.0
 
 # Reset ports in functional mode
 [[crossing]]

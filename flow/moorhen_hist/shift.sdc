@@ -59,15 +59,15 @@ set_output_delay {*}$mcu -min 0.0 $mcu_outputs
 
 # Asynchronous resets
 # In shift mode the test bypass of u_pix_reset_sync takes pix_rst_n straight
-# to the flip-flops of the pixel domain and to u_other_sync of the other
-# domain, and the tester holds it steady while it shifts. Bound the port to
-# one pixel period with no hold check, as in functional mode.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports pix_rst_n]
+# to the flip-flops of the pixel domain, the tiles included, and to
+# u_other_sync of the other domain. The tester holds it steady while it
+# shifts, so bound the port to one shift period with no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports pix_rst_n]
 set_false_path -hold -from [get_ports pix_rst_n]
 
 # mcu_rst_n passes the bypass of u_mcu_reset_sync in the same way, with the
 # same bound and no hold check.
-set_max_delay 7.272 -ignore_clock_latency -from [get_ports mcu_rst_n]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports mcu_rst_n]
 set_false_path -hold -from [get_ports mcu_rst_n]
 
 # Microcontroller to pixel clock
