@@ -45,6 +45,24 @@ $(BUILD)/kit/setup.mk: $(BUILD)/kit/inputs.sha
 .PHONY: kit
 kit: $(BUILD)/kit/setup.mk
 
+# Timing ECO on a routed level: $(call eco,LEVEL)
+# It resizes cells on the paths that miss with sign-off's scaling of the
+# extracted wires, routes the touched nets again, and writes the final
+# report and GDS of the flow variant eco.
+ECO_RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+ECO_SETTINGS = FLOW_VARIANT=eco ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_RC_SCALES="slow 1.12 fast 0.88" \
+  ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02
+eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
+define eco
+rm -rf $(call eco_results,$(1))
+mkdir -p $(call eco_results,$(1))
+cp $(call results,$(1))/6_final.odb $(call eco_results,$(1))/6_eco_start.odb
+cp $(call results,$(1))/6_final.sdc $(call eco_results,$(1))/6_eco_start.sdc
+cp $(call results,$(1))/5_route.sdc $(call eco_results,$(1))/5_route.sdc
+$(call orfs,$(1),run,$($(1)_SETTINGS) $(ECO_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco)
+$(call orfs,$(1),do-6_final.sdc do-6_report do-gds,$($(1)_SETTINGS) $(ECO_SETTINGS))
+endef
+
 # Stage rules of one level: $(call level,LEVEL,SUFFIX,FILES,SDC)
 # Each stage reruns when the content of its inputs or of the stage before
 # it changes, and only then.
@@ -65,7 +83,8 @@ $(1)_PLACE_INPUTS = $$($(1)_STAMPS)/floorplan.sha $(SCRIPTS)/scan_stitch.tcl $(S
   $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/rebuffer_chains.tcl $$(wildcard $(ROOT)/flow/$(1)/channels.tcl $(ROOT)/flow/$(1)/channel_fence.tcl)
 $(1)_CTS_INPUTS = $$($(1)_STAMPS)/place.sha $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/early_clock.tcl $$(wildcard $(ROOT)/flow/$(1)/lift_fence.tcl)
 $(1)_ROUTE_INPUTS = $$($(1)_STAMPS)/cts.sha $(SCRIPTS)/pre_global_route.tcl $$(wildcard $(ROOT)/flow/$(1)/tile_antennas.tcl)
-$(1)_FINAL_INPUTS = $$($(1)_STAMPS)/route.sha
+$(1)_FINAL_INPUTS = $$($(1)_STAMPS)/route.sha $$(if $$($(1)_ECO),$(SCRIPTS)/eco_timing.tcl)
+$(1)_FINAL_RESULTS = $$(if $$($(1)_ECO),$$(call eco_results,$(1)),$$($(1)_RESULTS))
 
 $$($(1)_STAMPS)/synth.sha: FORCE | $(BUILD)/kit/setup.mk
 	@$(STAMP) $$@ $$($(1)_SYNTH_INPUTS) --text "$$($(1)_SETTINGS)"
@@ -112,13 +131,14 @@ $(BUILD)/$(1)/routed.odb: $$($(1)_STAMPS)/route.sha | $(BUILD)/$(1)/cts.odb
 	$$(call orfs,$(1),do-route,$$($(1)_SETTINGS))
 	cp $$($(1)_RESULTS)/5_route.odb $$@
 
-# Fill, final report and GDS
+# Fill, final report and GDS, then a timing ECO where the level has one
 $(BUILD)/$(1)/final.odb: $$($(1)_STAMPS)/final.sha | $(BUILD)/$(1)/routed.odb
 	$$(call orfs,$(1),do-finish do-gds,$$($(1)_SETTINGS))
-	cp $$($(1)_RESULTS)/6_final.odb $$@
-	cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.gds
-	cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
-	cp $$($(1)_RESULTS)/6_final.sdc $(BUILD)/$(1)/final.sdc
+	$$(if $$($(1)_ECO),$$(call eco,$(1)))
+	cp $$($(1)_FINAL_RESULTS)/6_final.odb $$@
+	cp $$($(1)_FINAL_RESULTS)/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $$($(1)_FINAL_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
+	cp $$($(1)_FINAL_RESULTS)/6_final.sdc $(BUILD)/$(1)/final.sdc
 
 .PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) grt-$(2) route-$(2) final-$(2) check-floorplan-$(2)
 synth-$(2): $(BUILD)/$(1)/synth.v
@@ -196,6 +216,7 @@ views-tile: $(TILE_VIEWS)/hist_tile.lef
 
 # Top
 moorhen_hist_SETTINGS = TILE_VIEWS=$(TILE_VIEWS)
+moorhen_hist_ECO = 1
 moorhen_hist_PICTURE_LEFS = $(TILE_VIEWS)/hist_tile.lef
 moorhen_hist_EXTRA_SYNTH = $(TILE_VIEWS)/hist_tile.lef $(TILE_VIEWS)/hist_tile_slow.lib \
   $(TILE_VIEWS)/hist_tile_typ.lib $(TILE_VIEWS)/hist_tile_fast.lib

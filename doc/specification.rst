@@ -587,8 +587,16 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle with four tiles in two rows and two columns around a
-central spine that holds the top's logic. The outline is fixed at RTL freeze, which has
-not been declared, so the figures below can still change.
+central spine that holds the top's logic.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 540464f, the last change to ``rtl/`` and
+``design.json``. The outline is fixed with it: the die of ``moorhen_hist`` is
+3,067.20 x 1,530.90 um (2.003:1) and the die of ``hist_tile`` 1,425.60 x 669.06 um.
+Later changes to the RTL or to either outline come as an ECO, with the frozen design's
+RTL and scripts left as they are. The figures below are derived from the frozen RTL.
 
 In a tile, the lane 0 SRAM pair lies along the north core edge (R0, pins down) and the
 lane 1 pair along the south edge (MX, pins up), with set 0 west and set 1 east, each
@@ -601,8 +609,10 @@ front end and of each ``bank_update`` in the band is left to the placer.
 The west tiles are placed MY and the east tiles R0, so the pins of all four face the
 spine. Each root gate is placed in the spine beside its tile's clock pin. The rest of
 the top's logic, the per-tile copies included, is placed by the placer in the spine.
-The read channel pins are on the north edge over the spine and the scan pins on the
-south edge.
+The pixel and packet pins are on the west edge at the mouth of the channel between
+the tile rows, the read channel pins on the north edge over the spine and the scan pins
+on the south edge. Each clock pin stands at the middle of its group with 1.5 um kept
+clear on each side, because the tree's root wire is wider than a signal wire.
 
 Utilization is standard-cell area over the core area less the macros and their
 keep-outs. The cell area used for sizing is the synthesized area without buffers, with
@@ -629,39 +639,38 @@ of the top's figure. Each level is derived as follows.
      - Tile
      - Top
    * - Cell area used for sizing
-     - About 266,700 um2
+     - 271,253 um2
      - 151,892 um2
    * - Band or spine
-     - Band sized at 362.2 um, built 364.0 um (whole rows)
+     - Band sized at 368.4 um, built on whole rows
      - Spine 175.68 um wide (x 1,445.76 to 1,621.44 um)
    * - Core
-     - (4.80, 3.78) to (1,420.80, 657.72)
+     - (4.80, 3.78) to (1,420.80, 665.28)
      - (20.16, 22.68) to (3,047.04, 1,508.22)
    * - Die
-     - 1,425.60 x 661.50 um
+     - 1,425.60 x 669.06 um
      - 3,067.20 x 1,530.90 um
-   * - Utilization at the start and after placement
-     - 51.5% and 54.3%
-     - 58.2% and 60.6%
+   * - Starting utilization, measured on the floorplan
+     - 51.3%
+     - 58.2%
 
-These figures come from the placement of both levels that preceded the read sum
-register. That register (65 flops a tile) has since raised the tile's sizing area to
-271,253 um2, and the same derivation gives a band sized at 368.4 um and a tile die
-1,425.60 x 669.06 um. The top's die keeps its size, because it is set by the tile
-width and the spine.
+The starting figures are measured by ``flow/checks/utilization.py --start`` on the
+floorplan databases of the tile's sign-off run (R05) and of the top's run R10. The
+tile stays 0.7 points under its target because its core height is rounded up to whole
+rows.
 
 The tiles are placed at x 20.16 um (west, MY) and 1,621.44 um (east, R0), with the
-rows at y 780.78 um (north) and 88.62 um (south). Each row is snapped to the 0.42 um
-track grid away from the core's middle, which leaves the channel between the rows at
-30.66 um, 0.66 um over the specification's limit of 30 um.
+rows at y 779.94 um (north) and 81.06 um (south). The south row is snapped down to the
+0.42 um track grid and the north row follows it by the widest channel on the grid
+within the limit, 29.82 um.
 
 Tiles at 52%, channels of 30 um and a 2:1 outline can't all hold in a die that its
-tiles fill, and this is the figure at which a target can't be met. The tile width and the spine give a die 3,067.20 um wide,
-but the two tile rows at 52% and a 30 um channel need only 1,398.4 um of die height, an
-aspect of 2.19:1. The design keeps the tiles at 52% and makes the die 2:1 with 132.5 um
-of top core height that holds no tile, about 66 um above the north row and as much
-below the south row. The alternative, tiles 727.8 um tall that fill the core height,
-would start the tiles at 43.8%.
+tiles fill. The tile width and the spine give a die 3,067.20 um wide, but the two tile
+rows and the channel need only 1,367.94 um of the 1,485.54 um core height. The design
+keeps the tiles at their target and makes the die 2:1, with 117.6 um of top core
+height that holds no tile, 58.38 um below the south row and 59.22 um above the north
+row. These strips and the channels carry only repeaters. The alternative, tiles that
+fill the core height, would start the tiles near 44%.
 
 The 77 west pins (pixel stream, packets, ``pix_clk`` and ``pix_rst_n``) are placed on
 Metal3 and Metal5 at the mouth of the west channel (y 750.12 to 780.78 um). Its

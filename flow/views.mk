@@ -10,7 +10,7 @@ HANDOFF_MODES = func shift
 # fast with the minimum RC, about 11% either side of nominal, and the factors
 # follow it.
 HANDOFF_RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-HANDOFF_RC_SCALES = slow 1.11 typ 1.00 fast 0.89
+HANDOFF_RC_SCALES = slow 1.12 typ 1.00 fast 0.88
 
 # Views that a level takes from elsewhere, the LEF first. The tile's LEF and
 # Liberty come from block_views.tcl, and the top was built with them.

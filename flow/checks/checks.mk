@@ -20,7 +20,7 @@ check-tm2: $(CHECK_TOP_ODB)
 
 # Idle against full-load standard-cell power, from gate-level activity of
 # the newest database of each level
-check-idle-power: $(BUILD)/hist_tile/final.odb $(BUILD)/moorhen_hist/placed.odb
+check-idle-power: $(BUILD)/hist_tile/final.odb $(BUILD)/moorhen_hist/final.odb
 	$(PYTHON) $(CHECKS)/idle_power.py --out $(CHECKS_OUT)/idle_power --jobs $(CHECKS_JOBS)
 
 # IR drop of tile and top together, from both sign-off reports
