@@ -216,7 +216,10 @@ views-tile: $(TILE_VIEWS)/hist_tile.lef
 
 # Top
 moorhen_hist_SETTINGS = TILE_VIEWS=$(TILE_VIEWS)
-moorhen_hist_ECO = 1
+# The timing ECO stays off until its detailed route keeps the routed nets:
+# on the top of R10 it routed every net again (101,839 violations in its
+# first iteration, runs/r10)
+moorhen_hist_ECO =
 moorhen_hist_PICTURE_LEFS = $(TILE_VIEWS)/hist_tile.lef
 moorhen_hist_EXTRA_SYNTH = $(TILE_VIEWS)/hist_tile.lef $(TILE_VIEWS)/hist_tile_slow.lib \
   $(TILE_VIEWS)/hist_tile_typ.lib $(TILE_VIEWS)/hist_tile_fast.lib

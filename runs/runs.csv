@@ -16,3 +16,6 @@ r07,2026-12-25,bd18d4f,hist_tile,signoff --record,0.102,0,0.026,0,0,329060,r05_t
 r08,2026-12-25,b8fdcf6,moorhen_hist,global_route (stopped),,,,463 gcells,,,r08_top_global_route.rst
 r09,2026-12-25,8180147,moorhen_hist,global_route,-0.149,-0.254,0.060,0,,,r09_top_global_route.rst
 r09,2026-12-25,8180147,moorhen_hist,detailed_route (stopped),,,,0,2,,r09_top_global_route.rst
+r10a,2026-12-25,942fdc0,moorhen_hist,signoff --only (no drc),-0.089,-0.199,0.023,0,0,200081,r10_top_routed.rst
+r10b,2026-12-25,5595c37,moorhen_hist,global_route,0.130,0,,0,,,r10_top_routed.rst
+r10b,2026-12-25,5595c37,moorhen_hist,signoff --only timing,-0.255,-0.330,0.020,0,0,,r10_top_routed.rst

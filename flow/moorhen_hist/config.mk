@@ -55,3 +55,9 @@ export PRE_CTS_TCL = $(TOP_DIR)/lift_fence.tcl
 # Global route
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/tile_antennas.tcl
+
+# Setup margins after the tree and at global route. The spine's long nets
+# of high fanout lost 0.38 ns from the global route estimate to sign-off in
+# run R10, against the set-up's 0.10 ns at global route.
+export SETUP_MARGIN_CTS = 0.5
+export SETUP_MARGIN_GRT = 0.45
