@@ -45,12 +45,16 @@ $(BUILD)/kit/setup.mk: $(BUILD)/kit/inputs.sha
 .PHONY: kit
 kit: $(BUILD)/kit/setup.mk
 
+# Scaling of the kit's single nominal extraction model to each corner, as
+# sign-off scales it
+VIEW_RC_SCALES = slow 1.12 typ 1.00 fast 0.88
+RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
 # Timing ECO on a routed level: $(call eco,LEVEL)
 # It resizes cells on the paths that miss with sign-off's scaling of the
 # extracted wires, routes the touched nets again, and writes the final
 # report and GDS of the flow variant eco.
-ECO_RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-ECO_SETTINGS = FLOW_VARIANT=eco ECO_RCX_RULES=$(ECO_RCX_RULES) ECO_RC_SCALES="slow 1.12 fast 0.88" \
+ECO_SETTINGS = FLOW_VARIANT=eco ECO_RCX_RULES=$(RCX_RULES) ECO_RC_SCALES="slow 1.12 fast 0.88" \
   ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02
 eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
 define eco
@@ -200,13 +204,14 @@ TILE_VIEW_STAGE = $(if $(filter 3_place,$(TILE_VIEW_SOURCE)),place,$(if $(filter
 TILE_VIEW_ODB = $(BUILD)/hist_tile/$(patsubst place,placed,$(TILE_VIEW_STAGE)).odb
 
 $(TILE_VIEWS)/inputs.sha: $(BUILD)/hist_tile/stamps/$(TILE_VIEW_STAGE).sha FORCE
-	@$(STAMP) $@ $< $(SCRIPTS)/block_views.tcl --text "$(TILE_VIEW_SOURCE)"
+	@$(STAMP) $@ $< $(SCRIPTS)/block_views.tcl --text "$(TILE_VIEW_SOURCE) $(VIEW_RC_SCALES)"
 
 $(TILE_VIEWS)/hist_tile.lef: $(TILE_VIEWS)/inputs.sha | $(TILE_VIEW_ODB)
 	mkdir -p $(TILE_VIEWS)
 	for corner in slow typ fast; do \
 	  $(call orfs,hist_tile,run,RUN_SCRIPT=$(SCRIPTS)/block_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=$$corner); \
+	    VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=$$corner VIEW_RCX_RULES=$(RCX_RULES) \
+	    VIEW_RC_SCALES="$(VIEW_RC_SCALES)"); \
 	  cp $(hist_tile_RESULTS)/hist_tile_$$corner.lib $(TILE_VIEWS)/hist_tile_$$corner.lib; \
 	done
 	cp $(hist_tile_RESULTS)/hist_tile.lef $@

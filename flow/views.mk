@@ -9,8 +9,8 @@ HANDOFF_MODES = func shift
 # extracted with it and scaled. Sign-off extracts slow with the maximum and
 # fast with the minimum RC, about 11% either side of nominal, and the factors
 # follow it.
-HANDOFF_RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-HANDOFF_RC_SCALES = slow 1.12 typ 1.00 fast 0.88
+HANDOFF_RCX_RULES = $(RCX_RULES)
+HANDOFF_RC_SCALES = $(VIEW_RC_SCALES)
 
 # Views that a level takes from elsewhere, the LEF first. The tile's LEF and
 # Liberty come from block_views.tcl, and the top was built with them.

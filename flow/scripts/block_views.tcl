@@ -9,8 +9,14 @@ load_design $stem.odb $stem.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-if { [file exists $::env(RESULTS_DIR)/$stem.spef] } {
-  read_spef $::env(RESULTS_DIR)/$stem.spef
+if { $stem == "6_final" } {
+  # Extract the routed wires and scale them to this corner as sign-off
+  # does. The final report's SPEF is nominal, and a slow view written from
+  # it clocked the tile's reset paths 12 ps early against flat timing.
+  set scale [dict get $::env(VIEW_RC_SCALES) $corner]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
+  adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
 } else {
   estimate_parasitics -placement
 }
