@@ -169,9 +169,9 @@ running, no valid pixels) the root clock gates stop the tiles.
 Views delivered
 ---------------
 
-The views below are the hand-off set. The Makefile builds the layout, netlist and
-constraints of both levels and the tile's abstract and Liberty views. The top's
-abstract, Liberty views and parasitics are not built yet.
+The views below are the hand-off set of each level. ``make handoff`` writes them
+into ``build/handoff/LEVEL/`` from the final database, with a ``manifest.txt`` of
+their checksums. The tile's set has the same files under ``hist_tile``.
 
 .. list-table::
    :header-rows: 1
@@ -190,13 +190,13 @@ abstract, Liberty views and parasitics are not built yet.
      - Slow 1.08 V 125 C, typical 1.2 V 25 C, fast 1.32 V (cells at -40 C, SRAMs at
        -55 C)
    * - Netlist
-     - ``moorhen_hist.v`` and ``hist_tile.v``
+     - ``moorhen_hist.v``, and ``moorhen_hist_power.v`` with supply pins
      - 
    * - Parasitics
-     - ``moorhen_hist.spef`` per corner
-     - Slow, fast
+     - ``moorhen_hist_slow.spef``, ``moorhen_hist_typ.spef``, ``moorhen_hist_fast.spef``
+     - OpenRCX with the kit's nominal model, scaled by 1.12, 1.00 and 0.88
    * - Constraints
-     - ``func.sdc``, ``shift.sdc``
+     - ``moorhen_hist_func.sdc``, ``moorhen_hist_shift.sdc``
      - Functional and scan shift
 
 The SRAMs are the kit's ``RM_IHPSG13_2P_256x32_c2_bm_bist``, and their own views come

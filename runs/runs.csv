@@ -19,3 +19,6 @@ r09,2026-12-25,8180147,moorhen_hist,detailed_route (stopped),,,,0,2,,r09_top_glo
 r10a,2026-12-25,942fdc0,moorhen_hist,signoff --only (no drc),-0.089,-0.199,0.023,0,0,200081,r10_top_routed.rst
 r10b,2026-12-25,5595c37,moorhen_hist,global_route,0.130,0,,0,,,r10_top_routed.rst
 r10b,2026-12-25,5595c37,moorhen_hist,signoff --only timing,-0.255,-0.330,0.020,0,0,,r10_top_routed.rst
+r11,2026-12-25,7f0a62f,moorhen_hist,cts,0.30,0,0.08,,,,r11_top_signoff.rst
+r11,2026-12-25,7f0a62f,moorhen_hist,signoff --record,0.000178,0,0.023,0,0,203338,r11_top_signoff.rst
+r11,2026-12-25,7f0a62f,moorhen_hist,flat timing (own),-0.012,-0.014,0.019,,,,r11_top_signoff.rst
