@@ -13,10 +13,16 @@ if { $stem == "6_final" } {
   # Extract the routed wires and scale them to this corner as sign-off
   # does. The final report's SPEF is nominal, and a slow view written from
   # it clocked the tile's reset paths 12 ps early against flat timing.
+  # The timer sees the scaled values only once they are read back from a
+  # SPEF: a view written straight after adjust_rc lost the wire delays, and
+  # its clock tree path came out 0.47 ns short.
   set scale [dict get $::env(VIEW_RC_SCALES) $corner]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
   adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+  set spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_view_$corner.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
