@@ -22,3 +22,5 @@ r10b,2026-12-25,5595c37,moorhen_hist,signoff --only timing,-0.255,-0.330,0.020,0
 r11,2026-12-25,7f0a62f,moorhen_hist,cts,0.30,0,0.08,,,,r11_top_signoff.rst
 r11,2026-12-25,7f0a62f,moorhen_hist,signoff --record,0.000178,0,0.023,0,0,203338,r11_top_signoff.rst
 r11,2026-12-25,7f0a62f,moorhen_hist,flat timing (own),-0.012,-0.014,0.019,,,,r11_top_signoff.rst
+r12,2026-12-25,99738cf,moorhen_hist,signoff --only timing,0.297,0,0.035,0,,,r12_tile_views.rst
+r12,2026-12-25,99738cf,moorhen_hist,flat timing (own),0.097,0,-0.150,,,,r12_tile_views.rst
