@@ -88,11 +88,41 @@ dict for {level count} $missing {
   record unannotated $level $count
 }
 
-# Report the totals
-record setup_wns [ns [sta::worst_slack_cmd max]]
-record setup_tns [ns [sta::total_negative_slack_cmd max]]
-record hold_wns [ns [sta::worst_slack_cmd min]]
-record hold_tns [ns [sta::total_negative_slack_cmd min]]
+# Report the totals between registers and macros
+# Port budgets count from the mean clock arrival at the registers. In this
+# session that mean takes in the tiles' registers, about 0.25 ns earlier
+# than the top's own, so the ports are judged by the top's sign-off and
+# only reported here.
+proc worst_and_total { delay from to } {
+  # Path slacks come in ns, the session's unit
+  set paths [find_timing_paths -path_delay $delay -from $from -to $to -slack_max 0.0 \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set worst 1e30
+  set total 0.0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    set worst [expr { min($worst, $slack) }]
+    set total [expr { $total + $slack }]
+  }
+  if { $worst == 1e30 } {
+    set path [lindex [find_timing_paths -path_delay $delay -from $from -to $to -group_path_count 1 \
+      -sort_by_slack] 0]
+    set worst [expr { $path eq "" ? 1e30 : [get_property $path slack] }]
+  }
+  return [list $worst $total]
+}
+set registers [all_registers]
+lassign [worst_and_total max $registers $registers] worst total
+record setup_wns [format %.3f $worst]
+record setup_tns [format %.3f $total]
+lassign [worst_and_total min $registers $registers] worst total
+record hold_wns [format %.3f $worst]
+record hold_tns [format %.3f $total]
+foreach {check delay} {setup max hold min} {
+  set inputs [lindex [worst_and_total $delay [all_inputs] [all_registers]] 0]
+  set outputs [lindex [worst_and_total $delay [all_registers] [all_outputs]] 0]
+  record port_$check [format %.3f [expr { min($inputs, $outputs) }]]
+}
 
 # List the worst paths across a block boundary
 set boundary [get_pins [lmap instance $instances { string cat $instance /* }]]

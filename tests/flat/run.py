@@ -25,6 +25,7 @@ LINES = {
     "total": re.compile(rf"(setup_wns|setup_tns|hold_wns|hold_tns) ({NUMBER})$"),
     "crossing": re.compile(rf"crossing (setup|hold) (\d+) ({NUMBER}) (\S+) (\S+) (\S+) (\S+)$"),
     "arrival": re.compile(rf"arrival (\S+) (\S+) (flop|sram) (\d+) ({NUMBER}) ({NUMBER}) ({NUMBER})$"),
+    "port": re.compile(rf"port_(setup|hold) ({NUMBER})$"),
     "done": re.compile(r"done$"),
 }
 
@@ -109,6 +110,8 @@ def read_session(args, corner, mode, status):
                 session["unannotated"][fields[1]] = int(fields[2])
             elif kind == "total":
                 session["totals"][fields[0]] = float(fields[1])
+            elif kind == "port":
+                session["totals"][fields[0]] = float(fields[1])
             elif kind == "crossing":
                 session["crossing"].append(fields[1:])
             elif kind == "arrival":
@@ -162,6 +165,14 @@ def summary(args, sessions):
                      f"{cell(totals.get('setup_tns')):>11}{cell(totals.get('hold_wns')):>10}"
                      f"{cell(totals.get('hold_tns')):>10}{cell(edge.get('setup')):>12}"
                      f"{cell(edge.get('hold')):>11}  {'FAIL' if session['problems'] else 'pass'}")
+    lines.append("")
+
+    # Port paths, which the top's own sign-off judges
+    lines.append("Worst path from an input or to an output port (ns), reported and not judged")
+    for session in sessions:
+        totals = session["totals"]
+        lines.append(f"{session['corner']:<7}{session['mode']:<7}setup {cell(totals.get('port_setup')):>8}"
+                     f"  hold {cell(totals.get('port_hold')):>8}")
     lines.append("")
 
     # Mean clock arrival at the flip-flops of each level
