@@ -24,3 +24,7 @@ r11,2026-12-25,7f0a62f,moorhen_hist,signoff --record,0.000178,0,0.023,0,0,203338
 r11,2026-12-25,7f0a62f,moorhen_hist,flat timing (own),-0.012,-0.014,0.019,,,,r11_top_signoff.rst
 r12,2026-12-25,99738cf,moorhen_hist,signoff --only timing,0.297,0,0.035,0,,,r12_tile_views.rst
 r12,2026-12-25,99738cf,moorhen_hist,flat timing (own),0.097,0,-0.150,,,,r12_tile_views.rst
+r13,2026-12-25,5fe45a1,moorhen_hist,cts,0.22,0,0.08,,,,r13_top_signoff.rst
+r13,2026-12-25,5fe45a1,moorhen_hist,global_route,0.434,0,0.060,0,,,r13_top_signoff.rst
+r13,2026-12-25,5fe45a1,moorhen_hist,signoff --record,0.120,0,0.050,0,0,205129,r13_top_signoff.rst
+r13,2026-12-25,e2a4921,moorhen_hist,flat timing (own),0.097,0,0.025,,,,r13_top_signoff.rst
