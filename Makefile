@@ -24,7 +24,7 @@ FORCE:
 # ORFS for one level: $(call orfs,LEVEL,TARGETS,SETTINGS)
 define orfs
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) BUILD_DIR=$(BUILD) \
   NUM_CORES=$(NUM_CORES) $(3) $(2)
 endef
 
@@ -33,14 +33,17 @@ design_files = $(addprefix $(ROOT)/,$(shell $(PYTHON) -c \
   "import json; print(' '.join(json.load(open('$(ROOT)/$(1)'))['files']))"))
 
 # Technology set-up
-KIT_INPUTS = $(ROOT)/flow/kit/make_setup.py $(PLATFORM_DIR)/config.mk \
-  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+LAYER_RC_FACTORS = $(ROOT)/flow/kit/layer_rc_factors.tsv
+KIT_INPUTS = $(ROOT)/flow/kit/make_setup.py $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl \
+  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(LAYER_RC_FACTORS)
 
 $(BUILD)/kit/inputs.sha: FORCE
 	@$(STAMP) $@ $(KIT_INPUTS)
 
 $(BUILD)/kit/setup.mk: $(BUILD)/kit/inputs.sha
-	$(PYTHON) $(ROOT)/flow/kit/make_setup.py --platform-dir $(PLATFORM_DIR) --out-dir $(BUILD)/kit
+	$(PYTHON) $(ROOT)/flow/kit/make_setup.py --platform-dir $(PLATFORM_DIR) --out-dir $(BUILD)/kit \
+	  --layer-rc-factors $(LAYER_RC_FACTORS)
 
 .PHONY: kit
 kit: $(BUILD)/kit/setup.mk
@@ -70,7 +73,8 @@ endef
 # Stage rules of one level: $(call level,LEVEL,SUFFIX,FILES,SDC)
 # Each stage reruns when the content of its inputs or of the stage before
 # it changes, and only then.
-COMMON_INPUTS = $(ROOT)/flow/common.mk $(BUILD)/kit/setup.mk $(ROOT)/flow/scripts/flow_constraints.tcl
+COMMON_INPUTS = $(ROOT)/flow/common.mk $(BUILD)/kit/setup.mk $(BUILD)/kit/layer_rc.tcl \
+  $(ROOT)/flow/scripts/flow_constraints.tcl
 SCRIPTS = $(ROOT)/flow/scripts
 
 define level

@@ -8,9 +8,9 @@ CORRELATION_ODB = $(BUILD)/hist_tile/final.odb
 RC_OUT = $(CORRELATION_OUT)/rc
 MARGIN_OUT = $(CORRELATION_OUT)/margins
 
-# The flow's layer RC and extraction rules, as ORFS reads them while the
-# flow settings name no LAYER_PARASITICS_FILE
-CORRELATION_LAYER_RC ?= $(PLATFORM_DIR)/setRC.tcl
+# The flow's layer RC, which the technology set-up writes, and the
+# extraction rules
+CORRELATION_LAYER_RC ?= $(BUILD)/kit/layer_rc.tcl
 CORRELATION_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Corners
@@ -50,7 +50,7 @@ $(PYTHON) $(CORRELATION_SCRIPTS)/rc_correlation.py --database $(CORRELATION_RESU
   --extracted-spef $(RC_OUT)/extracted.spef --extracted-paths $(RC_OUT)/extracted_paths.tsv \
   --estimated-spef $(1)/estimated.spef --estimated-paths $(1)/estimated_paths.tsv \
   --layer-rc $(2) --rules $(CORRELATION_RULES) \
-  --flow-config $(ROOT)/flow/common.mk $(ROOT)/flow/hist_tile/config.mk --out $(1)
+  --flow-config $(ROOT)/flow/common.mk $(ROOT)/flow/hist_tile/config.mk $(BUILD)/kit/setup.mk --out $(1)
 endef
 
 $(RC_OUT)/estimated_paths.tsv: $(RC_OUT)/extracted_paths.tsv $(CORRELATION_LAYER_RC)
@@ -111,3 +111,13 @@ check-margins-broken: $(CORRELATION_SCRIPTS)/margin_table.py $(BUILD)/kit/setup.
 	grep -q "^margin_table: FAIL 1 endpoint of setup " $(MARGIN_BROKEN_OUT)/run.txt
 	grep -q "^margin_table: FAIL 1 endpoint of hold " $(MARGIN_BROKEN_OUT)/run.txt
 	@echo "margin_table: the doctored tables fail as they must"
+
+# Layer RC factors, fitted to OpenRCX on the routed tile. The fit rewrites
+# the committed table that the technology set-up reads.
+FIT_OUT = $(CORRELATION_OUT)/fit
+
+.PHONY: fit-layer-rc
+fit-layer-rc: $(RC_OUT)/extracted_paths.tsv $(ROOT)/flow/kit/fit_layer_rc.py $(ROOT)/flow/kit/fit_layer_rc.tcl
+	$(PYTHON) $(ROOT)/flow/kit/fit_layer_rc.py --database $(CORRELATION_RESULTS)/6_final.odb \
+	  --extracted-spef $(RC_OUT)/extracted.spef --base-rc $(PLATFORM_DIR)/setRC.tcl \
+	  --libs $(CORRELATION_LIBS_setup) --threads $(NUM_CORES) --work $(FIT_OUT) --table $(LAYER_RC_FACTORS)

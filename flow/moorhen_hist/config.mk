@@ -61,3 +61,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/tile_antennas.tcl
 # run R10, against the set-up's 0.10 ns at global route.
 export SETUP_MARGIN_CTS = 0.5
 export SETUP_MARGIN_GRT = 0.45
+
+# Layer RC of the estimate. The factors fitted on the tile halve Metal2,
+# whose guides there run twice the routed length, and the top's spine nets
+# then lost 0.94 ns from the global route estimate to sign-off (run R14).
+# The top keeps the kit's values, with which its margins above held.
+export LAYER_PARASITICS_FILE = $(PLATFORM_DIR)/setRC.tcl
