@@ -69,7 +69,7 @@ forward select fans out to 32 bits, then the 32-bit increment and the all-ones
 saturation. The colour matrix product stage follows. Both are the candidates for
 another pipeline stage if margin is wanted.
 
-Routed tile: ``doc/pictures/hist_tile_routed.png``.
+The routed tile is pictured in ``doc/pictures/hist_tile_routed.png``, now from run R14.
 
 After the stale pending row was removed, the same database was run once more with
 ``--record`` (run R07)::

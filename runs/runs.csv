@@ -28,3 +28,10 @@ r13,2026-12-25,5fe45a1,moorhen_hist,cts,0.22,0,0.08,,,,r13_top_signoff.rst
 r13,2026-12-25,5fe45a1,moorhen_hist,global_route,0.434,0,0.060,0,,,r13_top_signoff.rst
 r13,2026-12-25,5fe45a1,moorhen_hist,signoff --record,0.120,0,0.050,0,0,205129,r13_top_signoff.rst
 r13,2026-12-25,e2a4921,moorhen_hist,flat timing (own),0.097,0,0.025,,,,r13_top_signoff.rst
+r14,2026-12-25,f91268d,hist_tile,signoff --record,0.094,0,0.023,0,0,328904,r14_calibrated_rc.rst
+r14,2026-12-25,f91268d,hist_tile,rc correlation (own),,,,,,,r14_calibrated_rc.rst
+r14,2026-12-25,f91268d,moorhen_hist,signoff --only timing,-0.491,,0.065,0,,,r14_calibrated_rc.rst
+r15,2026-12-25,f91268d,moorhen_hist,cts,0.23,0,0.08,,,,r15_top_signoff.rst
+r15,2026-12-25,f91268d,moorhen_hist,global_route,0.474,0,0.060,0,,,r15_top_signoff.rst
+r15,2026-12-25,f91268d,moorhen_hist,signoff --record,0.123,0,0.037,0,0,199862,r15_top_signoff.rst
+r15,2026-12-25,f91268d,moorhen_hist,flat timing (own),0.091,0,0.022,,,,r15_top_signoff.rst
