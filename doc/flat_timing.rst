@@ -45,8 +45,8 @@ the tile views or the scripts change. ``manifest.txt`` holds the SHA-256 of ever
 
 The kit's OpenRCX rules (``IHP_rcx_patterns.rules``) hold a single nominal model. Each
 corner is therefore extracted at nominal, and its resistance and capacitance are then
-scaled by 1.11 at slow, 1.00 at typical and 0.89 at fast, so that the slow and fast
-views stand near sign-off's maximum and minimum RC. The constraints are written with
+scaled by 1.12 at slow, 1.00 at typical and 0.88 at fast, as sign-off scales it for
+its maximum and minimum RC. The constraints are written with
 ``write_sdc`` after the mode's SDC has been read with the clock tree built, so the port
 delays name the register nearest the mean clock arrival of this layout and you need no
 project helper to read them.
@@ -109,7 +109,8 @@ into ``build/flat/``:
 Setup here covers recovery and clock gating checks as well, and hold covers removal.
 The check fails on any of these:
 
-- negative setup or hold slack in either mode at either corner
+- negative setup or hold slack between registers and macros in either mode at either
+  corner
 - a missing netlist, SPEF, Liberty or SDC
 - an OpenSTA error, or a warning other than 1010 (no common period between the
   asynchronous ``pix_clk`` and ``mcu_clk``, whose crossings are bounded by
@@ -125,12 +126,37 @@ pixel clock at 5 ns. It passes only when the check fails on setup slack.
 Port budgets count from the mean clock arrival at the registers. In the flat run the
 tile flip-flops join that mean, which moves it earlier than in the top's own sign-off
 because the tile clocks arrive ahead of the top's (3.880 ns against 4.055 ns for
-``pix_clk`` at slow in the first run). Paths from and to the top's ports are therefore
-timed slightly differently from sign-off, while paths between the top and the tiles
-are not affected.
+``pix_clk`` at slow in the first run). Paths from an input port or to an output port
+are therefore listed in the summary and not judged here, since the top's sign-off
+times them against its own reference. Paths between the top and the tiles are not
+affected. On R13, before this rule, the flat run read a hold miss of -0.024 ns at fast
+from ``scan_in[8]`` that the top's sign-off passes.
 
-First figures
--------------
+Figures of the signed-off runs
+------------------------------
+
+Runs R14 (tile) and R15 (top), commit f91268d's flow:
+
+::
+
+    corner mode    setup WNS  setup TNS  hold WNS  hold TNS  edge setup  edge hold  result
+    slow   func        0.091      0.000     0.057     0.000       0.147      0.754  pass
+    slow   shift       4.595      0.000     0.057     0.000      25.779      0.755  pass
+    fast   func        4.315      0.000     0.022     0.000       3.797      0.215  pass
+    fast   shift       6.213      0.000     0.022     0.000      28.343      0.215  pass
+
+    Worst path from an input or to an output port (ns), reported and not judged
+    slow   func   setup    1.233  hold    0.271
+    fast   func   setup    3.505  hold    0.011
+
+The flat check found two faults that sign-off of the top alone could not see. On R11
+the tile's slow view, written from nominal parasitics, hid 12 ps on the released reset
+into a tile clock gate. On R12 the views written straight after ``adjust_rc`` had no
+wire delays, the top's tree was balanced 0.65 ns early, and hold at the tile inputs
+missed by 0.150 ns (runs/r11_top_signoff.rst, runs/r12_tile_views.rst).
+
+First figures, on run R10a
+--------------------------
 
 The first run read the routed tile (``build/hist_tile/final.odb``) and the routed top
 (``build/moorhen_hist/final.odb``), both extracted as described above. It fails at the
