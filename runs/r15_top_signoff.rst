@@ -55,3 +55,7 @@ Detailed routing ended with no violation.
 
 The scan flush passes on all eleven chains and on both chains of the tile, TopMetal2
 spacing and starting utilization pass, and the IR share is 0.106% on VDD.
+
+The kit's antenna deck was also run by hand on R15's GDS, in the stricter form that
+sign-off's notes give, where a diode that only a higher metal joins does not count. It
+ran every rule from Ant.a to Ant.i in about 8 minutes and reported no item.

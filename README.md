@@ -92,7 +92,9 @@ Open:
 - The unbounded proof of the bank update (abc pdr) is undecided after 30 minutes.
 - The tile's abstract carries no antenna areas, so sign-off's antenna check doesn't
   see the nets across the tile edge. A diode stands beside each tile input and each
-  gate that a tile drives. The kit's stricter antenna deck was not run on the top's GDS.
+  gate that a tile drives. The kit's antenna deck, made stricter so that a diode joined
+  only through a higher metal does not count, found no violation in R15's GDS. It was
+  run by hand (about 8 minutes) and is no make target, so it is not repeated.
 - The locked planned sizes (cells = 32,000 for the tile and 18,000 for the top) are
   twice the specification's 16,000 and 9,000 cells. The sign-off size check therefore
   allows three times the specification's size. The measured counts are within the
