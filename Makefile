@@ -33,17 +33,17 @@ design_files = $(addprefix $(ROOT)/,$(shell $(PYTHON) -c \
   "import json; print(' '.join(json.load(open('$(ROOT)/$(1)'))['files']))"))
 
 # Technology set-up
-LAYER_RC_FACTORS = $(ROOT)/flow/kit/layer_rc_factors.tsv
+LAYER_RC_TABLE = $(ROOT)/flow/kit/layer_rc.tsv
 KIT_INPUTS = $(ROOT)/flow/kit/make_setup.py $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl \
   $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(LAYER_RC_FACTORS)
+  $(LAYER_RC_TABLE)
 
 $(BUILD)/kit/inputs.sha: FORCE
 	@$(STAMP) $@ $(KIT_INPUTS)
 
 $(BUILD)/kit/setup.mk: $(BUILD)/kit/inputs.sha
 	$(PYTHON) $(ROOT)/flow/kit/make_setup.py --platform-dir $(PLATFORM_DIR) --out-dir $(BUILD)/kit \
-	  --layer-rc-factors $(LAYER_RC_FACTORS)
+	  --layer-rc $(LAYER_RC_TABLE)
 
 .PHONY: kit
 kit: $(BUILD)/kit/setup.mk
@@ -90,7 +90,8 @@ $(1)_FLOORPLAN_INPUTS = $$($(1)_STAMPS)/synth.sha $$(addprefix $(ROOT)/flow/$(1)
 $(1)_PLACE_INPUTS = $$($(1)_STAMPS)/floorplan.sha $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/clock_source.tcl \
   $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/rebuffer_chains.tcl $$(wildcard $(ROOT)/flow/$(1)/channels.tcl $(ROOT)/flow/$(1)/channel_fence.tcl)
 $(1)_CTS_INPUTS = $$($(1)_STAMPS)/place.sha $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/early_clock.tcl $$(wildcard $(ROOT)/flow/$(1)/lift_fence.tcl)
-$(1)_ROUTE_INPUTS = $$($(1)_STAMPS)/cts.sha $(SCRIPTS)/pre_global_route.tcl $$(wildcard $(ROOT)/flow/$(1)/tile_antennas.tcl)
+$(1)_ROUTE_INPUTS = $$($(1)_STAMPS)/cts.sha $(SCRIPTS)/pre_global_route.tcl $(SCRIPTS)/post_global_route.tcl \
+  $(SCRIPTS)/estimate_lengths.tcl $$(wildcard $(ROOT)/flow/$(1)/tile_antennas.tcl)
 $(1)_FINAL_INPUTS = $$($(1)_STAMPS)/route.sha $$(if $$($(1)_ECO),$(SCRIPTS)/eco_timing.tcl)
 $(1)_FINAL_RESULTS = $$(if $$($(1)_ECO),$$(call eco_results,$(1)),$$($(1)_RESULTS))
 
@@ -196,7 +197,7 @@ endef
 
 # Tile
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-hist_tile_SETTINGS = $(if $(TILE_CORE_HEIGHT_UM),TILE_CORE_HEIGHT_UM=$(TILE_CORE_HEIGHT_UM))
+hist_tile_SETTINGS =
 hist_tile_PICTURE_LEFS = $(SRAM_LEF)
 $(eval $(call level,hist_tile,tile,designs/hist_tile.json,$(ROOT)/flow/hist_tile/func.sdc))
 

@@ -62,3 +62,4 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export SETUP_SLACK_MARGIN = $(SETUP_MARGIN_GRT)
 export HOLD_SLACK_MARGIN = $(HOLD_MARGIN_GRT)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl

@@ -1,102 +1,139 @@
-# Parasitics correlation and global route margins of the tile
+# Parasitics correlation and global route margins of both levels
 
 CORRELATION_OUT ?= $(BUILD)/correlation
 CORRELATION_CASES = $(ROOT)/tests/cases/correlation
 CORRELATION_SCRIPTS = $(ROOT)/flow/checks
-CORRELATION_RESULTS = $(call results,hist_tile)
-CORRELATION_ODB = $(BUILD)/hist_tile/final.odb
-RC_OUT = $(CORRELATION_OUT)/rc
-MARGIN_OUT = $(CORRELATION_OUT)/margins
+CORRELATION_RULES = $(RCX_RULES)
+CORRELATION_SCALES = slow 1.12 fast 0.88
 
-# The flow's layer RC, which the technology set-up writes, and the
-# extraction rules
-CORRELATION_LAYER_RC ?= $(BUILD)/kit/layer_rc.tcl
-CORRELATION_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
-
-# Corners
+# Corners, with the tile's views at the top
 CORRELATION_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
-CORRELATION_LIBS_setup = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CORRELATION_SRAM_LIB)_slow_1p08V_125C.lib
-CORRELATION_LIBS_hold = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CORRELATION_SRAM_LIB)_fast_1p32V_m55C.lib
+CORRELATION_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CORRELATION_SRAM_LIB)_slow_1p08V_125C.lib
+CORRELATION_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CORRELATION_SRAM_LIB)_fast_1p32V_m55C.lib
+hist_tile_CORRELATION_LIBS_slow = $(CORRELATION_LIBS_slow)
+hist_tile_CORRELATION_LIBS_fast = $(CORRELATION_LIBS_fast)
+moorhen_hist_CORRELATION_LIBS_slow = $(CORRELATION_LIBS_slow) $(TILE_VIEWS)/hist_tile_slow.lib
+moorhen_hist_CORRELATION_LIBS_fast = $(CORRELATION_LIBS_fast) $(TILE_VIEWS)/hist_tile_fast.lib
+MARGIN_CORNER_setup = slow
+MARGIN_CORNER_hold = fast
 
-# Constraints
-CORRELATION_SDC = $(ROOT)/flow/scripts/flow_constraints.tcl $(ROOT)/flow/hist_tile/func.sdc
-CORRELATION_ENV = MODE_SDC=$(ROOT)/flow/hist_tile/func.sdc FLOW_SDC=$(ROOT)/flow/scripts/flow_constraints.tcl
+# Constraints: the flow's for the paths, each mode's own for the margins
+hist_tile_CORRELATION_SDC = $(ROOT)/flow/scripts/flow_constraints.tcl
+moorhen_hist_CORRELATION_SDC = $(ROOT)/flow/moorhen_hist/flow.sdc
 
+# Checks of one level: $(call correlation,LEVEL,SUFFIX)
+# The estimate is the one that the flow wrote in its global route session
+# (flow/scripts/post_global_route.tcl), so the checks judge the parasitics
+# that the repair used.
+define correlation
+$(1)_CORRELATION = $(CORRELATION_OUT)/$(1)
+$(1)_CORRELATION_ENV = MODE_SDC=$(ROOT)/flow/$(1)/func.sdc FLOW_DIR=$(ROOT)/flow CORRELATION_THREADS=$(NUM_CORES) \
+  CORRELATION_SDC=$$($(1)_CORRELATION_SDC) CORRELATION_LIBS="$$($(1)_CORRELATION_LIBS_slow)"
+$(1)_CORRELATION_INPUTS = $(BUILD)/$(1)/final.odb $(CORRELATION_SCRIPTS)/rc_correlation.tcl $$($(1)_CORRELATION_SDC) \
+  $(ROOT)/flow/$(1)/func.sdc
+
+# Extract the final layout, and list its 200 worst late paths at slow
+$$($(1)_CORRELATION)/extracted_paths.tsv: $$($(1)_CORRELATION_INPUTS)
+	mkdir -p $$($(1)_CORRELATION)
+	$$($(1)_CORRELATION_ENV) CORRELATION_PARASITICS=extracted CORRELATION_ODB=$(call results,$(1))/6_final.odb \
+	  CORRELATION_RULES=$(CORRELATION_RULES) CORRELATION_SCALES="$(CORRELATION_SCALES)" \
+	  CORRELATION_LENGTHS=$$($(1)_CORRELATION)/routed_lengths.csv \
+	  CORRELATION_NOMINAL_SPEF=$$($(1)_CORRELATION)/extracted_nominal.spef \
+	  CORRELATION_SPEF=$$($(1)_CORRELATION)/extracted_CORNER.spef \
+	  CORRELATION_PATH_COUNT=200 CORRELATION_PATHS=$$@ \
+	  openroad -no_init -exit $(CORRELATION_SCRIPTS)/rc_correlation.tcl 2>&1 | grep -v "GRT-0240\|^	Layer" \
+	  | tee $$($(1)_CORRELATION)/extracted.log
+
+# Time the same paths with the flow's estimate: $$(call $(1)_estimate,OUT,SPEF)
+define $(1)_estimate
+mkdir -p $$(1)
+$$($(1)_CORRELATION_ENV) CORRELATION_PARASITICS=estimated CORRELATION_ODB=$(call results,$(1))/5_1_grt.odb \
+  CORRELATION_SPEF=$$(2) CORRELATION_PATH_COUNT=200 \
+  CORRELATION_PATHS_IN=$$($(1)_CORRELATION)/extracted_paths.tsv CORRELATION_PATHS=$$(1)/estimated_paths.tsv \
+  openroad -no_init -exit $(CORRELATION_SCRIPTS)/rc_correlation.tcl 2>&1 | tee $$(1)/estimated.log
+endef
+
+# Compare both: $$(call $(1)_compare,OUT,SPEF)
+define $(1)_compare
+$(PYTHON) $(CORRELATION_SCRIPTS)/rc_correlation.py --database $(call results,$(1))/6_final.odb \
+  --extracted-spef $$($(1)_CORRELATION)/extracted_slow.spef --extracted-paths $$($(1)_CORRELATION)/extracted_paths.tsv \
+  --estimated-spef $$(2) --estimated-paths $$(1)/estimated_paths.tsv \
+  --layer-rc $(BUILD)/kit/layer_rc.tcl --rules $(CORRELATION_RULES) --out $$(1)
+endef
+
+$$($(1)_CORRELATION)/estimated_paths.tsv: $$($(1)_CORRELATION)/extracted_paths.tsv $(BUILD)/$(1)/final.odb
+	$$(call $(1)_estimate,$$($(1)_CORRELATION),$(call results,$(1))/5_1_grt_slow.spef)
+
+.PHONY: check-rc-correlation-$(2) check-rc-correlation-$(2)-broken measure-layer-rc-$(2) check-margins-$(2)
+check-rc-correlation-$(2): $$($(1)_CORRELATION)/estimated_paths.tsv $(CORRELATION_SCRIPTS)/rc_correlation.py
+	$$(call $(1)_compare,$$($(1)_CORRELATION),$(call results,$(1))/5_1_grt_slow.spef)
+
+# An estimate with every capacitance 1.5 times too high must fail
+$(1)_RC_BROKEN = $(CORRELATION_OUT)/$(1)_broken
+$$($(1)_RC_BROKEN)/estimated_slow.spef: $(BUILD)/$(1)/final.odb $(CORRELATION_CASES)/scale_spef.py
+	mkdir -p $$($(1)_RC_BROKEN)
+	$(PYTHON) $(CORRELATION_CASES)/scale_spef.py 1.5 $(call results,$(1))/5_1_grt_slow.spef $$@
+$$($(1)_RC_BROKEN)/estimated_paths.tsv: $$($(1)_RC_BROKEN)/estimated_slow.spef $$($(1)_CORRELATION)/extracted_paths.tsv
+	$$(call $(1)_estimate,$$($(1)_RC_BROKEN),$$($(1)_RC_BROKEN)/estimated_slow.spef)
+
+check-rc-correlation-$(2)-broken: $$($(1)_RC_BROKEN)/estimated_paths.tsv $(CORRELATION_SCRIPTS)/rc_correlation.py
+	if $$(call $(1)_compare,$$($(1)_RC_BROKEN),$$($(1)_RC_BROKEN)/estimated_slow.spef) \
+	  | tee $$($(1)_RC_BROKEN)/run.txt; then \
+	  echo "rc_correlation: FAIL the scaled estimate passed"; exit 1; fi
+	grep -q "^rc_correlation: FAIL total net capacitance" $$($(1)_RC_BROKEN)/run.txt
+	@echo "rc_correlation: the scaled estimate fails as it must"
+
+# Layer RC figures: the estimate's lengths by layer, the routed lengths and
+# OpenRCX's capacitance and resistance per um
+measure-layer-rc-$(2): $$($(1)_CORRELATION)/extracted_paths.tsv $(BUILD)/$(1)/final.odb $(ROOT)/flow/kit/measure_layer_rc.py
+	$(PYTHON) $(ROOT)/flow/kit/measure_layer_rc.py --level $(1) \
+	  --estimate-lengths $(call results,$(1))/5_1_grt_lengths.tsv \
+	  --routed-lengths $$($(1)_CORRELATION)/routed_lengths.csv \
+	  --extracted-spef $$($(1)_CORRELATION)/extracted_nominal.spef \
+	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --rules $(CORRELATION_RULES) \
+	  --out $$($(1)_CORRELATION)/layer_rc.txt $$(LAYER_RC_WRITE)
+
+# Endpoint slacks of each check and mode, after global routing with the
+# flow's estimate and at the end with the scaled extraction
+$$($(1)_CORRELATION)/margins/global_route_%.tsv: $(BUILD)/$(1)/final.odb $(CORRELATION_SCRIPTS)/margin_table.tcl \
+  $$(wildcard $(ROOT)/flow/$(1)/*.sdc)
+	mkdir -p $$(@D)
+	stem=$$*; check=$$$${stem%%_*}; mode=$$$${stem#*_}; corner=$$$$([ $$$$check = setup ] && echo slow || echo fast); \
+	MARGIN_THREADS=$(NUM_CORES) MARGIN_CHECK=$$$$check MARGIN_ODB=$(call results,$(1))/5_1_grt.odb \
+	  MARGIN_LIBS="$$$$([ $$$$corner = slow ] && echo '$$($(1)_CORRELATION_LIBS_slow)' || echo '$$($(1)_CORRELATION_LIBS_fast)')" \
+	  MARGIN_SPEF=$(call results,$(1))/5_1_grt_$$$$corner.spef MARGIN_SDC=$(ROOT)/flow/$(1)/$$$$mode.sdc MARGIN_SLACKS=$$@ \
+	  openroad -no_init -exit $(CORRELATION_SCRIPTS)/margin_table.tcl 2>&1 | tee $$(@D)/global_route_$$*.log
+
+$$($(1)_CORRELATION)/margins/final_%.tsv: $$($(1)_CORRELATION)/extracted_paths.tsv $(CORRELATION_SCRIPTS)/margin_table.tcl \
+  $$(wildcard $(ROOT)/flow/$(1)/*.sdc)
+	mkdir -p $$(@D)
+	stem=$$*; check=$$$${stem%%_*}; mode=$$$${stem#*_}; corner=$$$$([ $$$$check = setup ] && echo slow || echo fast); \
+	MARGIN_THREADS=$(NUM_CORES) MARGIN_CHECK=$$$$check MARGIN_ODB=$(call results,$(1))/6_final.odb \
+	  MARGIN_LIBS="$$$$([ $$$$corner = slow ] && echo '$$($(1)_CORRELATION_LIBS_slow)' || echo '$$($(1)_CORRELATION_LIBS_fast)')" \
+	  MARGIN_SPEF=$$($(1)_CORRELATION)/extracted_$$$$corner.spef MARGIN_SDC=$(ROOT)/flow/$(1)/$$$$mode.sdc MARGIN_SLACKS=$$@ \
+	  openroad -no_init -exit $(CORRELATION_SCRIPTS)/margin_table.tcl 2>&1 | tee $$(@D)/final_$$*.log
+
+$(1)_MARGIN_TABLES = $$(foreach stage,global_route final,$$(foreach check,setup hold,$$(foreach mode,func shift,\
+  $$($(1)_CORRELATION)/margins/$$(stage)_$$(check)_$$(mode).tsv)))
+
+check-margins-$(2): $$($(1)_MARGIN_TABLES) $(CORRELATION_SCRIPTS)/margin_table.py $(BUILD)/kit/setup.mk
+	status=0; for mode in func shift; do \
+	  $(PYTHON) $(CORRELATION_SCRIPTS)/margin_table.py --kit-setup $(BUILD)/kit/setup.mk \
+	    --setup $$($(1)_CORRELATION)/margins/global_route_setup_$$$$mode.tsv $$($(1)_CORRELATION)/margins/final_setup_$$$$mode.tsv \
+	    --hold $$($(1)_CORRELATION)/margins/global_route_hold_$$$$mode.tsv $$($(1)_CORRELATION)/margins/final_hold_$$$$mode.tsv \
+	    --label "$(1), mode $$$$mode. Global route: 5_1_grt.odb with the flow's own estimate. Final: 6_final.odb, OpenRCX scaled as sign-off scales it." \
+	    --out $$($(1)_CORRELATION)/margins/$$$$mode || status=1; \
+	done; exit $$$$status
+endef
+
+$(eval $(call correlation,hist_tile,tile))
+$(eval $(call correlation,moorhen_hist,top))
+
+# The tile's checks under their former names
 .PHONY: check-rc-correlation check-rc-correlation-broken check-margins check-margins-broken
-
-# Extract the routed tile and list its 200 worst late paths
-$(RC_OUT)/extracted_paths.tsv: $(CORRELATION_ODB) $(CORRELATION_SCRIPTS)/rc_correlation.tcl $(CORRELATION_SDC)
-	mkdir -p $(RC_OUT)
-	$(CORRELATION_ENV) CORRELATION_THREADS=$(NUM_CORES) CORRELATION_PARASITICS=extracted \
-	  CORRELATION_ODB=$(CORRELATION_RESULTS)/6_final.odb CORRELATION_LIBS="$(CORRELATION_LIBS_setup)" \
-	  CORRELATION_RULES=$(CORRELATION_RULES) CORRELATION_SPEF=$(RC_OUT)/extracted.spef \
-	  CORRELATION_PATH_COUNT=200 CORRELATION_PATHS=$@ \
-	  openroad -no_init -exit $(CORRELATION_SCRIPTS)/rc_correlation.tcl 2>&1 | tee $(RC_OUT)/extracted.log
-
-# Estimate from the global route guides and time the same paths:
-# $(call correlation_estimate,OUT,LAYER_RC)
-define correlation_estimate
-mkdir -p $(1)
-$(CORRELATION_ENV) CORRELATION_THREADS=$(NUM_CORES) CORRELATION_PARASITICS=estimated \
-  CORRELATION_ODB=$(CORRELATION_RESULTS)/6_final.odb CORRELATION_LIBS="$(CORRELATION_LIBS_setup)" \
-  CORRELATION_BASE_RC=$(CORRELATION_LAYER_RC) CORRELATION_LAYER_RC=$(2) CORRELATION_SPEF=$(1)/estimated.spef \
-  CORRELATION_PATH_COUNT=200 CORRELATION_PATHS_IN=$(RC_OUT)/extracted_paths.tsv CORRELATION_PATHS=$(1)/estimated_paths.tsv \
-  openroad -no_init -exit $(CORRELATION_SCRIPTS)/rc_correlation.tcl 2>&1 | tee $(1)/estimated.log
-endef
-
-# Compare both: $(call correlation_compare,OUT,LAYER_RC)
-define correlation_compare
-$(PYTHON) $(CORRELATION_SCRIPTS)/rc_correlation.py --database $(CORRELATION_RESULTS)/6_final.odb \
-  --extracted-spef $(RC_OUT)/extracted.spef --extracted-paths $(RC_OUT)/extracted_paths.tsv \
-  --estimated-spef $(1)/estimated.spef --estimated-paths $(1)/estimated_paths.tsv \
-  --layer-rc $(2) --rules $(CORRELATION_RULES) \
-  --flow-config $(ROOT)/flow/common.mk $(ROOT)/flow/hist_tile/config.mk $(BUILD)/kit/setup.mk --out $(1)
-endef
-
-$(RC_OUT)/estimated_paths.tsv: $(RC_OUT)/extracted_paths.tsv $(CORRELATION_LAYER_RC)
-	$(call correlation_estimate,$(RC_OUT),$(CORRELATION_LAYER_RC))
-
-check-rc-correlation: $(RC_OUT)/estimated_paths.tsv $(CORRELATION_SCRIPTS)/rc_correlation.py
-	$(call correlation_compare,$(RC_OUT),$(CORRELATION_LAYER_RC))
-
-# Scale every layer capacitance by 1.5, which must fail the comparison
-RC_BROKEN_OUT = $(CORRELATION_OUT)/rc_broken
-$(RC_BROKEN_OUT)/estimated_paths.tsv: $(RC_OUT)/extracted_paths.tsv $(CORRELATION_LAYER_RC) \
-  $(CORRELATION_CASES)/layer_rc_scaled.tcl
-	$(call correlation_estimate,$(RC_BROKEN_OUT),$(CORRELATION_CASES)/layer_rc_scaled.tcl)
-
-check-rc-correlation-broken: $(RC_BROKEN_OUT)/estimated_paths.tsv $(CORRELATION_SCRIPTS)/rc_correlation.py
-	if $(call correlation_compare,$(RC_BROKEN_OUT),$(CORRELATION_CASES)/layer_rc_scaled.tcl) \
-	  | tee $(RC_BROKEN_OUT)/run.txt; then \
-	  echo "rc_correlation: FAIL the scaled layer RC passed"; exit 1; fi
-	grep -q "^rc_correlation: FAIL total net capacitance" $(RC_BROKEN_OUT)/run.txt
-	@echo "rc_correlation: the scaled layer RC fails as it must"
-
-# Endpoint slacks after global routing with its estimate, one corner a session
-$(MARGIN_OUT)/global_route_%.tsv: $(CORRELATION_ODB) $(CORRELATION_SCRIPTS)/margin_table.tcl $(CORRELATION_SDC) \
-  $(CORRELATION_LAYER_RC)
-	mkdir -p $(MARGIN_OUT)
-	$(CORRELATION_ENV) MARGIN_THREADS=$(NUM_CORES) MARGIN_CHECK=$* MARGIN_PARASITICS=estimated \
-	  MARGIN_ODB=$(CORRELATION_RESULTS)/5_1_grt.odb MARGIN_LIBS="$(CORRELATION_LIBS_$*)" \
-	  MARGIN_LAYER_RC=$(CORRELATION_LAYER_RC) MARGIN_SLACKS=$@ \
-	  openroad -no_init -exit $(CORRELATION_SCRIPTS)/margin_table.tcl 2>&1 | tee $(MARGIN_OUT)/global_route_$*.log
-
-# Endpoint slacks of the final layout with the extracted parasitics
-$(MARGIN_OUT)/final_%.tsv: $(RC_OUT)/extracted_paths.tsv $(CORRELATION_SCRIPTS)/margin_table.tcl $(CORRELATION_SDC)
-	mkdir -p $(MARGIN_OUT)
-	$(CORRELATION_ENV) MARGIN_THREADS=$(NUM_CORES) MARGIN_CHECK=$* MARGIN_PARASITICS=extracted \
-	  MARGIN_ODB=$(CORRELATION_RESULTS)/6_final.odb MARGIN_LIBS="$(CORRELATION_LIBS_$*)" \
-	  MARGIN_SPEF=$(RC_OUT)/extracted.spef MARGIN_SLACKS=$@ \
-	  openroad -no_init -exit $(CORRELATION_SCRIPTS)/margin_table.tcl 2>&1 | tee $(MARGIN_OUT)/final_$*.log
-
-MARGIN_TABLES = $(foreach check,setup hold,$(MARGIN_OUT)/global_route_$(check).tsv $(MARGIN_OUT)/final_$(check).tsv)
-
-check-margins: $(MARGIN_TABLES) $(CORRELATION_SCRIPTS)/margin_table.py $(BUILD)/kit/setup.mk
-	$(PYTHON) $(CORRELATION_SCRIPTS)/margin_table.py --kit-setup $(BUILD)/kit/setup.mk \
-	  --setup $(MARGIN_OUT)/global_route_setup.tsv $(MARGIN_OUT)/final_setup.tsv \
-	  --hold $(MARGIN_OUT)/global_route_hold.tsv $(MARGIN_OUT)/final_hold.tsv \
-	  --label "Global route: 5_1_grt.odb, estimate_parasitics -global_routing. Final: 6_final.odb, OpenRCX." \
-	  --out $(MARGIN_OUT)
+check-rc-correlation: check-rc-correlation-tile check-rc-correlation-top
+check-rc-correlation-broken: check-rc-correlation-tile-broken
+check-margins: check-margins-tile check-margins-top
 
 # Doctored tables with one endpoint of each check that meets its margin
 # after global routing and fails at the end
@@ -112,12 +149,7 @@ check-margins-broken: $(CORRELATION_SCRIPTS)/margin_table.py $(BUILD)/kit/setup.
 	grep -q "^margin_table: FAIL 1 endpoint of hold " $(MARGIN_BROKEN_OUT)/run.txt
 	@echo "margin_table: the doctored tables fail as they must"
 
-# Layer RC factors, fitted to OpenRCX on the routed tile. The fit rewrites
-# the committed table that the technology set-up reads.
-FIT_OUT = $(CORRELATION_OUT)/fit
-
-.PHONY: fit-layer-rc
-fit-layer-rc: $(RC_OUT)/extracted_paths.tsv $(ROOT)/flow/kit/fit_layer_rc.py $(ROOT)/flow/kit/fit_layer_rc.tcl
-	$(PYTHON) $(ROOT)/flow/kit/fit_layer_rc.py --database $(CORRELATION_RESULTS)/6_final.odb \
-	  --extracted-spef $(RC_OUT)/extracted.spef --base-rc $(PLATFORM_DIR)/setRC.tcl \
-	  --libs $(CORRELATION_LIBS_setup) --threads $(NUM_CORES) --work $(FIT_OUT) --table $(LAYER_RC_FACTORS)
+# Rewrite the committed layer RC table from the routed tile
+.PHONY: update-layer-rc
+update-layer-rc: LAYER_RC_WRITE = --table $(LAYER_RC_TABLE)
+update-layer-rc: measure-layer-rc-tile

@@ -2,8 +2,7 @@
 
 set_thread_count $::env(MARGIN_THREADS)
 set check $::env(MARGIN_CHECK)
-set source $::env(MARGIN_PARASITICS)
-puts "margin_table: $check slacks of $::env(MARGIN_ODB) with $source parasitics"
+puts "margin_table: $check slacks of $::env(MARGIN_ODB) with $::env(MARGIN_SPEF) and $::env(MARGIN_SDC)"
 
 # Read one corner only, since OpenSTA mixes corners in a session that
 # holds several
@@ -12,33 +11,16 @@ foreach lib $::env(MARGIN_LIBS) {
 }
 read_db $::env(MARGIN_ODB)
 
-# Estimate from the global route guides, or read the extracted SPEF
-proc load_parasitics { source } {
-  if { $source == "estimated" } {
-    estimate_parasitics -global_routing
-  } else {
-    read_spef $::env(MARGIN_SPEF)
-  }
-}
-
-# Take the flow's layer RC for the estimate
-if { $source == "estimated" } {
-  if { ![grt::have_routes] } {
-    error "margin_table: $::env(MARGIN_ODB) holds no global route guides"
-  }
-  source $::env(MARGIN_LAYER_RC)
-} elseif { $source != "extracted" } {
-  error "margin_table: unknown parasitics source $source"
-}
-load_parasitics $source
-
-# Read the constraints with the tree built, then load the parasitics
-# again. The port budgets pick their reference register from the timing
-# at read time, and a load set after the parasitics is timed wrongly.
+# Read the constraints of the mode with the tree built, then the
+# parasitics: the flow's own estimate after global routing, or the
+# extraction of the final layout scaled to the corner. The port budgets pick
+# their reference register from the timing at read time, so the parasitics
+# are read again after them.
+read_spef $::env(MARGIN_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(MARGIN_SDC)
 set_propagated_clock [all_clocks]
-load_parasitics $source
+read_spef $::env(MARGIN_SPEF)
 
 # Pick the late or the early checks
 if { $check == "setup" } {

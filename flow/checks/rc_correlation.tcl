@@ -1,50 +1,45 @@
-# Parasitics correlation of the routed tile
+# Parasitics correlation of a routed level
 
 set_thread_count $::env(CORRELATION_THREADS)
 set source $::env(CORRELATION_PARASITICS)
 puts "rc_correlation: $source parasitics of $::env(CORRELATION_ODB)"
 
-# Read the slow corner and the routed database
+# Read the slow corner and the database
 foreach lib $::env(CORRELATION_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CORRELATION_ODB)
 
-# Estimate from the global route guides that the database keeps, or read
-# the extracted SPEF
-proc load_parasitics { source } {
-  if { $source == "estimated" } {
-    estimate_parasitics -global_routing
-  } else {
-    read_spef $::env(CORRELATION_SPEF)
-  }
-}
-
-# Extract or estimate, and keep the result as SPEF
-if { $source == "estimated" } {
-  if { ![grt::have_routes] } {
-    error "rc_correlation: $::env(CORRELATION_ODB) holds no global route guides"
-  }
-  puts "rc_correlation: layer RC from $::env(CORRELATION_LAYER_RC)"
-  source $::env(CORRELATION_LAYER_RC)
-  estimate_parasitics -global_routing -spef_file $::env(CORRELATION_SPEF)
-} elseif { $source == "extracted" } {
+# Extract the routed level with the kit's nominal rules, write the nominal
+# parasitics with the routed lengths, then the corner as sign-off scales
+# it. The estimate is the flow's own, written in its global route session.
+if { $source == "extracted" } {
   puts "rc_correlation: OpenRCX rules $::env(CORRELATION_RULES)"
+  report_wire_length -net [get_nets *] -detailed_route -verbose -file $::env(CORRELATION_LENGTHS)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(CORRELATION_RULES)
-  write_spef $::env(CORRELATION_SPEF)
-  read_spef $::env(CORRELATION_SPEF)
+  write_spef $::env(CORRELATION_NOMINAL_SPEF)
+  foreach {corner scale} $::env(CORRELATION_SCALES) {
+    extract_parasitics -ext_model_file $::env(CORRELATION_RULES)
+    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+    write_spef [string map [list CORNER $corner] $::env(CORRELATION_SPEF)]
+  }
+  set spef [string map [list CORNER slow] $::env(CORRELATION_SPEF)]
+} elseif { $source == "estimated" } {
+  set spef $::env(CORRELATION_SPEF)
 } else {
   error "rc_correlation: unknown parasitics source $source"
 }
+puts "rc_correlation: parasitics from $spef"
 
-# Read the constraints with the tree built, then load the parasitics
-# again. The port budgets pick their reference register from the timing
-# at read time, and a load set after the parasitics is timed wrongly.
+# Read the constraints with the tree built, then the parasitics. The port
+# budgets pick their reference register from the timing at read time, so
+# the parasitics are read again after them.
+read_spef $spef
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(CORRELATION_SDC)
 set_propagated_clock [all_clocks]
-load_parasitics $source
+read_spef $spef
 report_worst_slack -max
 
 # Find the launching clock pin of a path, or its input port

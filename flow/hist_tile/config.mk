@@ -12,8 +12,10 @@ export MODE_SDC = $(TILE_DIR)/func.sdc
 export SDC_FILE ?= $(FLOW_DIR)/scripts/flow_constraints.tcl
 export FLOW_SDC = $(SDC_FILE)
 
-# Floorplan: the core is sized from the synthesized area at 52% of the
-# logic band, with its width set by the SRAM pair
+# Floorplan: the outline frozen at RTL freeze, derived in the
+# specification (Floorplan) from the synthesized area at 52% of the logic
+# band, with its width set by the SRAM pair
+export DIE_SIZE_UM = 1425.60 669.06
 export UTILIZATION_TARGET = 52
 export SRAM_GAP_UM = 10
 export SRAM_HALO_UM = 8

@@ -24,8 +24,10 @@ export ADDITIONAL_TYP_LIBS += $(TILE_VIEWS)/hist_tile_typ.lib
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/hist_tile_slow.lib
 export ADDITIONAL_GDS += $(BUILD_DIR)/hist_tile/final.gds
 
-# Floorplan: a 2:1 die of four tiles around the spine, which holds the
+# Floorplan: the 2:1 outline frozen at RTL freeze, derived in the
+# specification (Floorplan) from four tiles around a spine that holds the
 # top's cells at 58%, with plain channels between the tiles
+export DIE_SIZE_UM = 3067.20 1530.90
 export UTILIZATION_TARGET = 58
 export CHANNEL_UM = 30
 export CORE_MARGIN_UM = 20
@@ -56,14 +58,8 @@ export PRE_CTS_TCL = $(TOP_DIR)/lift_fence.tcl
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/tile_antennas.tcl
 
-# Setup margins after the tree and at global route. The spine's long nets
-# of high fanout lost 0.38 ns from the global route estimate to sign-off in
-# run R10, against the set-up's 0.10 ns at global route.
-export SETUP_MARGIN_CTS = 0.5
-export SETUP_MARGIN_GRT = 0.45
-
-# Layer RC of the estimate. The factors fitted on the tile halve Metal2,
-# whose guides there run twice the routed length, and the top's spine nets
-# then lost 0.94 ns from the global route estimate to sign-off (run R14).
-# The top keeps the kit's values, with which its margins above held.
-export LAYER_PARASITICS_FILE = $(PLATFORM_DIR)/setRC.tcl
+# Repair buffers. Fanout buffers of the packet decoder's commit logic on
+# the spine were sg13g2_buf_1 driving 47 to 81 fF at 0.36 to 0.43 ns each,
+# and those paths lost most between the estimate and sign-off (run R10).
+export DONT_USE_CELLS += sg13g2_buf_1
+export MIN_BUF_CELL_AND_PORTS = sg13g2_buf_2 A X
