@@ -127,7 +127,7 @@ proc interface { port } {
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set interfaces {}
 foreach port [get_ports *] {
-  if { [get_full_name $port] in $clock_ports } {
+  if { [get_full_name $port] in $clock_ports || [get_property $port direction] ni {input output} } {
     continue
   }
   dict lappend interfaces [interface $port] $port

@@ -17,7 +17,7 @@ SHIFT_PERIOD_NS = 40.0
 
 # Flow stages and the ORFS logs that make them up, in order
 STAGES = [
-    ("Synthesis", ["1_1_yosys_canonicalize", "1_2_yosys", "1_synth", "1_3_synth_report"]),
+    ("Synthesis", ["1_1_yosys_canonicalize", "1_2_yosys", "1_synth"]),
     ("Floorplan, macros, scan flops, power grid", ["2_1_floorplan", "2_2_floorplan_macro",
                                                     "2_3_floorplan_tapcell", "2_4_floorplan_pdn"]),
     ("Placement and scan stitching", ["3_1_place_gp_skip_io", "3_2_place_iop", "3_3_place_gp",
@@ -25,7 +25,7 @@ STAGES = [
     ("Clock tree and repair", ["4_1_cts"]),
     ("Global route and repair", ["5_1_grt"]),
     ("Detailed route", ["5_2_route", "5_3_fillcell"]),
-    ("Fill, final report, GDS", ["6_1_fill", "6_1_merge", "6_report"]),
+    ("Fill, final report, GDS", ["6_1_fill", "6_report", "6_1_merge"]),
 ]
 
 INTERFACES = {
@@ -185,30 +185,28 @@ def outline_tables(lef, run):
     obstructions = list_table(["Layer", "Rectangles", "Extent (um)", "Share of the outline"], rows,
                               title=f"Obstructions of the abstract, run {run}")
 
-    # Supply shapes by net, layer and direction
+    # Supply lines by net, layer, direction and width
     rows = []
     for pin in sorted(supply, key=lambda pin: pin["name"]):
         by_kind = defaultdict(list)
         for layer, rect in pin["shapes"]:
             x0, y0, x1, y1 = rect
             kind = "horizontal" if x1 - x0 >= y1 - y0 else "vertical"
-            by_kind[(layer, kind)].append(rect)
-        for (layer, kind), rects in sorted(by_kind.items()):
-            if kind == "horizontal":
-                widths = sorted({round(r[3] - r[1], 3) for r in rects})
-                centres = sorted((r[1] + r[3]) / 2 for r in rects)
-                span = f"x {min(r[0] for r in rects):,.2f} to {max(r[2] for r in rects):,.2f}"
-                place = f"y {centres[0]:,.2f} to {centres[-1]:,.2f}"
-            else:
-                widths = sorted({round(r[2] - r[0], 3) for r in rects})
-                centres = sorted((r[0] + r[2]) / 2 for r in rects)
-                span = f"y {min(r[1] for r in rects):,.2f} to {max(r[3] for r in rects):,.2f}"
-                place = f"x {centres[0]:,.2f} to {centres[-1]:,.2f}"
-            steps = sorted({round(b - a, 2) for a, b in zip(centres, centres[1:])})
-            pitch = ", ".join(f"{step:g}" for step in steps[:3]) + (" and more" if len(steps) > 3 else "")
-            rows.append([f"``{pin['name']}``", layer, kind, str(len(rects)), ", ".join(f"{w:g}" for w in widths),
-                         pitch or "-", f"{place}, each {span}"])
-    supplies = list_table(["Net", "Layer", "Direction", "Shapes", "Width (um)", "Pitch (um)", "Place"], rows,
+            size = round(y1 - y0 if kind == "horizontal" else x1 - x0, 3)
+            by_kind[(layer, kind, size)].append(rect)
+        for (layer, kind, size), rects in sorted(by_kind.items()):
+            across, along = ("y", "x") if kind == "horizontal" else ("x", "y")
+            low, high = (0, 2) if kind == "horizontal" else (1, 3)
+            centres = sorted({round((r[1] + r[3]) / 2 if kind == "horizontal" else (r[0] + r[2]) / 2, 3)
+                              for r in rects})
+            steps = [round(b - a, 2) for a, b in zip(centres, centres[1:])]
+            pitch = max(set(steps), key=steps.count) if len(steps) > 1 else None
+            rows.append([f"``{pin['name']}``", layer, kind, f"{size:g}", str(len(centres)), str(len(rects)),
+                         f"{across} {centres[0]:,.2f} to {centres[-1]:,.2f}",
+                         f"{pitch:g}" if pitch is not None else "-",
+                         f"{along} {min(r[low] for r in rects):,.2f} to {max(r[high] for r in rects):,.2f}"])
+    supplies = list_table(["Net", "Layer", "Direction", "Width (um)", "Lines", "Shapes", "Centres (um)",
+                           "Usual pitch (um)", "Extent (um)"], rows,
                           title=f"Supply pin shapes of the abstract, run {run}")
     return {"outline": outline, "pins": pins, "obstructions": obstructions, "supply": supplies}
 
@@ -233,7 +231,10 @@ def read_clock_report(folder):
     return rows
 
 
-def clock_tables(report, top_run, tile_run):
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+
+
+def clock_tables(report, top_report, top_run, tile_run):
     insertion = {(row[0], row[1], row[2], row[3], row[4]): (int(row[5]), float(row[6]), float(row[7]), float(row[8]))
                  for row in report["insertion"]}
 
@@ -259,6 +260,8 @@ def clock_tables(report, top_run, tile_run):
                 cells.append(f"{ns(low)} / {ns(mean)} / {ns(high)} ({ns(high - low)})")
             if len(cells) == len(CORNERS):
                 rows.append([f"``{clock}``", SINKS[group], str(count)] + cells)
+        rows.append([f"``{clock}``", "top registers, mean in the sign-off report", "-"]
+                    + [ns(figure(top_report, f"clock_arrival_{clock}_func_{SIGNOFF_CORNERS[c]}_ns")) for c in CORNERS])
     top = list_table(["Clock", "Sinks", "Pins"] + [f"{CORNER_NAMES[c]} (ns)" for c in CORNERS], rows,
                      title=f"Insertion delay from the clock port, minimum / mean / maximum (spread), run {top_run}")
 
@@ -286,21 +289,23 @@ def clock_tables(report, top_run, tile_run):
     tile = list_table(["Sinks", "Pins"] + [f"{CORNER_NAMES[c]} (ns)" for c in CORNERS], rows,
                       title=f"Insertion delay inside ``hist_tile`` from its ``pix_clk`` pin, run {tile_run}")
 
-    # Register each port budget counts from
+    # Register each port budget counts from, at each corner
     rows = []
     for clock in ("pix_clk", "mcu_clk"):
+        cells = {}
         for mode in ("func", "shift"):
-            cells = []
+            cells[mode] = []
             for corner in CORNERS:
                 found = [row for row in report["reference"] if row[:3] == ["moorhen_hist", corner, mode]
                          and row[3] == clock]
                 if len(found) != 1:
                     fail(f"the clock report names {len(found)} reference registers of {clock} at {corner} {mode}")
-                cells.append((found[0][4], float(found[0][5])))
-            names = sorted({name for name, _ in cells})
-            rows.append([f"``{clock}``", mode, ", ".join(f"``{name}``" for name in names)]
-                        + [ns(arrival) for _, arrival in cells])
-    references = list_table(["Clock", "Mode", "Reference register"] + [f"{c} (ns)" for c in CORNERS], rows,
+                cells[mode].append(f"``{found[0][4]}`` at {ns(float(found[0][5]))} ns")
+        modes = [["func and shift", cells["func"]]] if cells["func"] == cells["shift"] else \
+            [[mode, cells[mode]] for mode in ("func", "shift")]
+        for mode, values in modes:
+            rows.append([f"``{clock}``", mode] + values)
+    references = list_table(["Clock", "Mode"] + [CORNER_NAMES[c] for c in CORNERS], rows,
                             title=f"Register that the port budgets count from, and its clock arrival, run {top_run}")
     return {"clock-sources": sources, "clock-insertion": top + "\n\n" + shift_note, "tile-insertion": tile,
             "clock-references": references}
@@ -399,7 +404,7 @@ def power_tables(tile, top, idle_folder, tile_run, top_run):
     workload, idle = read_idle_power(idle_folder)
     estimate = "estimate, typical corner"
     rows = [
-        ["Whole block on the workload", f"{total:.2f} mW ({1000 * total / SUPPLY_V / 1000:.1f} mA at 1.2 V)",
+        ["Whole block on the workload", f"{total:.2f} mW ({total / SUPPLY_V:.1f} mA at 1.2 V)",
          estimate, f"top sign-off, run {top_run}"],
         ["Four tiles, counted as sign-off counts them", f"{tiles:.2f} mW", estimate, f"top sign-off, run {top_run}"],
         ["Top's own cells", f"{total - tiles:.2f} mW", estimate, f"top sign-off, run {top_run}"],
@@ -589,11 +594,11 @@ def main():
     blocks = outline_tables(read_lef(args.lef), args.top_run)
     say(f"clock report {args.clocks}")
     clocks = read_clock_report(args.clocks)
-    blocks.update(clock_tables(clocks, args.top_run, args.tile_run))
-    blocks.update(port_tables(clocks, args.top_run))
     say(f"sign-off reports {args.tile_report} and {args.top_report}, idle power {args.idle_power}")
     tile = read_report(args.tile_report, "hist_tile")
     top = read_report(args.top_report, "moorhen_hist")
+    blocks.update(clock_tables(clocks, top, args.top_run, args.tile_run))
+    blocks.update(port_tables(clocks, args.top_run))
     blocks.update(power_tables(tile, top, args.idle_power, args.tile_run, args.top_run))
     say(f"scan flush {args.scan_log}")
     blocks["scan"] = scan_table(args.scan_log, os.path.join(root, "flow", "moorhen_hist", "config.mk"))
@@ -603,7 +608,7 @@ def main():
     say(f"flow logs {args.tile_logs} and {args.top_logs}, set-up {args.kit_setup}")
     rewrite(args.flow, {"runtimes": runtime_table(args.tile_logs, args.top_logs, args.tile_run, args.top_run),
                         "setup": setup_table(args.kit_setup)})
-    say("PASS")
+    say("done")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,420 @@
+Moorhen-HIST flow guide
+=======================
+
+The Moorhen-HIST flow takes a block from SystemVerilog to a signed-off layout on IHP
+SG13G2. It runs OpenROAD-flow-scripts (ORFS) from the project's Makefile, with a
+technology set-up that a script generates from the installed kit, settings and Tcl
+hooks for each level of the hierarchy, and the project's own checks of the targets
+that the sign-off command does not measure. Moorhen-HIST was brought up on it as two
+levels, the tile ``hist_tile`` and the top ``moorhen_hist``. This guide tells you how
+to take your own block through it.
+
+Build and stages
+----------------
+
+Every stage of a level is a make target, and each one runs again only when the
+content of its inputs changes (``flow/scripts/stamp.py`` hashes the files and the
+settings into ``build/LEVEL/stamps/``). Dates are never compared, so a fresh checkout
+or a touched file does not start a run. ``build`` may be a link to a cache folder, and
+the flow runs with ``NUM_CORES`` threads (8 by default). Keep the thread count fixed,
+because the placer and the router give the same result only at the same count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (tile, top)
+     - ORFS steps
+     - Result in ``build/LEVEL/``
+   * - ``synth-tile``, ``synth-top``
+     - ``do-yosys-canonicalize``, ``do-yosys``, ``do-1_synth`` and the project's
+       synthesis report
+     - ``synth.v``
+   * - ``floorplan-tile``, ``floorplan-top``
+     - ``do-floorplan``: die, macros, tap cells, scan flops, power grid
+     - ``floorplan.odb``
+   * - ``place-tile``, ``place-top``
+     - ``do-place``, with scan stitching after global placement
+     - ``placed.odb``
+   * - ``cts-tile``, ``cts-top``
+     - ``do-cts``, with the project's repair after the tree
+     - ``cts.odb``
+   * - ``grt-tile``, ``grt-top``
+     - ``do-5_1_grt`` alone, to judge a change before detailed routing
+     - ``global_route.odb``
+   * - ``route-tile``, ``route-top``
+     - ``do-route``
+     - ``routed.odb``
+   * - ``final-tile``, ``final-top``
+     - ``do-finish``, ``do-gds``
+     - ``final.odb``, ``final.gds``, ``final.v``, ``final.sdc``
+   * - ``views-tile``
+     - ``block_views.tcl``, one corner a session
+     - ``views/hist_tile.lef`` and one Liberty per corner, read by the top
+   * - ``handoff``
+     - ``level_views.tcl`` on each level's final database
+     - ``build/handoff/LEVEL/``
+
+The top is built against the tile's views, so ``final-top`` needs ``views-tile``, and
+``make all`` builds both levels from committed files. Timing reports of a stage are
+``timing-tile``, ``cts-timing-tile`` and ``grt-timing-tile`` (and the same for the
+top), and ``picture-tile`` and ``final-picture-tile`` draw the placed and the final
+layout.
+
+Technology set-up
+-----------------
+
+``make kit`` runs ``flow/kit/make_setup.py`` on the installed kit and writes
+``build/kit/setup.mk``, which ``flow/common.mk`` includes in every stage of every
+level, with ``build/kit/setup.rst`` (the table below) and ``build/kit/layer_rc.tcl``.
+The generator reads only the platform's ``config.mk``, its ``setRC.tcl``, the slow
+standard-cell Liberty, the standard-cell LEF and the committed factor table
+``flow/kit/layer_rc_factors.tsv``. Each of these is an input of the set-up, so a
+change to the kit or to the table writes the set-up again and runs every stage after
+it. No file of the kit is copied into the repository.
+
+The generator picks cells by what the Liberty and the LEF say of them, not by name.
+
+- The don't-use list keeps the platform's list and adds tri-state drivers, the scan
+  flop with asynchronous set (no plain flop maps to it) and the scan twin of every
+  barred flop. Liberty's own ``dont_use`` flags stay as they are.
+- The tie cells are the single-pin cells whose function is 1 and 0, and the fill
+  cells are those marked ``is_filler_cell`` with LEF class ``CORE SPACER``. Decap
+  cells are left out of the fill list.
+- The clock tree buffers are the buffers between the weakest and the strongest
+  driver, the cluster size is the library's ``default_max_fanout`` (at most 8), and
+  the root wire is repeated every 100 um.
+- The hold buffers are the delay cells and the two weakest drivers.
+- The setup and hold margins are set for each stage and step down to none at
+  sign-off. The generator stops when a margin grows towards sign-off or the last one
+  is not zero.
+
+.. generated: setup
+
+.. list-table:: Generated technology set-up
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Item
+     - Value
+     - Reason
+   * - don't use
+     - ``sg13g2_lgcp_1`` ``sg13g2_sighold`` ``sg13g2_slgcp_1`` ``sg13g2_dfrbp_2``
+     - platform list
+   * - don't use
+     - ``sg13g2_ebufn_2`` ``sg13g2_ebufn_4`` ``sg13g2_ebufn_8`` ``sg13g2_einvn_2`` ``sg13g2_einvn_4`` ``sg13g2_einvn_8``
+     - tri-state output
+   * - don't use
+     - ``sg13g2_sdfbbp_1``
+     - scan flop with asynchronous set, no plain twin in use
+   * - don't use
+     - ``sg13g2_sdfrbp_2``
+     - scan twin of sg13g2_dfrbp_2
+   * - don't use
+     - ``sg13g2_antennanp`` ``sg13g2_decap_4`` ``sg13g2_decap_8`` ``sg13g2_fill_1`` ``sg13g2_fill_2`` ``sg13g2_fill_4`` ``sg13g2_fill_8`` ``sg13g2_lgcp_1`` ``sg13g2_sdfbbp_1`` ``sg13g2_sighold`` ``sg13g2_slgcp_1``
+     - Liberty's own flag, kept
+   * - tie
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - single-pin cells with function 1 and 0
+   * - fill
+     - ``sg13g2_fill_1`` ``sg13g2_fill_2`` ``sg13g2_fill_4`` ``sg13g2_fill_8``
+     - is_filler_cell, LEF class CORE SPACER
+   * - not fill
+     - ``sg13g2_decap_4`` ``sg13g2_decap_8``
+     - is_decap_cell
+   * - clock tree buffers
+     - ``sg13g2_buf_2`` ``sg13g2_buf_4`` ``sg13g2_buf_8``
+     - drivers between the weakest and the strongest
+   * - clock tree cluster
+     - 8
+     - default_max_fanout 8
+   * - clock tree buffer distance
+     - 100 um
+     - root wire repeaters
+   * - hold buffers
+     - ``sg13g2_dlygate4sd1_1`` ``sg13g2_dlygate4sd2_1`` ``sg13g2_dlygate4sd3_1`` ``sg13g2_buf_1`` ``sg13g2_buf_2``
+     - delay cells and the two weakest drivers
+   * - margin at place
+     - setup 0.40 ns, no hold repair
+     - steps down to none at sign-off
+   * - margin at cts
+     - setup 0.30 ns, hold 0.08 ns
+     - steps down to none at sign-off
+   * - margin at grt
+     - setup 0.20 ns, hold 0.06 ns
+     - steps down to none at sign-off
+   * - margin at final
+     - setup 0.00 ns, hold 0.00 ns
+     - steps down to none at sign-off
+
+.. end generated: setup
+
+The set-up only removes cells from the kit's choice and adds margin to its timing,
+with one exception. The per-layer RC of the estimate after global routing is the
+kit's ``setRC.tcl`` scaled by the factor table, which lowers the estimated
+capacitance to that of OpenRCX on the routed tile and so is not a tightening on its
+own. The set-up makes up for it by timing the slow corner with 1.12 times and the
+fast corner with 0.88 times the fitted capacitance, as sign-off extracts them, and by
+a setup margin of 0.20 ns after global routing instead of 0.10 ns. The per-layer RC is
+being reworked, and the current factors, their fit and the reasons for each step are
+in the Moorhen-HIST parasitics correlation document.
+
+A level can override the set-up in its own settings. The top of Moorhen-HIST keeps
+the kit's layer RC (``LAYER_PARASITICS_FILE`` names the platform's ``setRC.tcl``) and
+repairs with setup margins of 0.5 ns after the tree and 0.45 ns at global route,
+because its long spine nets lost more between the estimate and sign-off than the
+fitted values allow (runs R10 and R14).
+
+Settings of a new level
+-----------------------
+
+A level is a folder ``flow/LEVEL/`` with its settings, constraints and hooks, a
+design file that lists its RTL, one line in the Makefile and a sign-off
+configuration. ``flow/common.mk`` holds what both levels share: the platform, the
+SRAM views, the corners (slow and fast), synthesis with the slang front end and a
+kept hierarchy, routing on Metal2 to Metal5, the project's hooks, the placement
+repair limits (20% slew and capacitance margin, 200 um wires) and the margins of the
+set-up at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What it must give
+   * - ``designs/LEVEL.json``
+     - The RTL files of the level, read by synthesis and by sign-off
+   * - ``flow/LEVEL/config.mk``
+     - ``DESIGN_NAME``, ``VERILOG_FILES``, ``MODE_SDC`` (the functional mode),
+       ``SDC_FILE`` (``flow_constraints.tcl`` or a level's own wrapper of it), the
+       utilization target, ``PLACE_DENSITY``, ``SCAN_CHAINS`` (``clock:index`` for
+       each chain that the level stitches) and the hooks below. It includes
+       ``../common.mk``
+   * - ``flow/LEVEL/func.sdc``, ``flow/LEVEL/shift.sdc``
+     - The constraints of each mode, arranged by clock and interface, with a written
+       reason for every exception. Port budgets count from the mean clock arrival
+       (``at_mean_arrival`` of the sign-off's SDC helper)
+   * - ``flow/LEVEL/targets.tcl``
+     - The floorplan and scan targets that ``check-floorplan-SUFFIX`` holds the placed
+       level to: utilization, pin sides, macro halos and positions, chains and
+       routing layers
+   * - ``signoff/LEVEL.toml``
+     - The sign-off configuration: files, macros, modes, crossings with their
+       reasons. The limits file beside it is locked and is never relaxed
+   * - Makefile
+     - ``$(eval $(call level,LEVEL,SUFFIX,designs/LEVEL.json,SDC files))``, which
+       makes every stage target of the level
+
+The flow finds objects in the hooks by query, never by coordinates typed in, so a
+hook of Moorhen-HIST is a starting point for your own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ORFS variable
+     - Script
+     - Job
+   * - ``PRE_FLOORPLAN_TCL``
+     - ``flow/LEVEL/floorplan.tcl``
+     - Die and core from the synthesized area and the target utilization
+   * - ``MACRO_PLACEMENT_TCL``
+     - ``flow/LEVEL/macros.tcl``
+     - Macros placed from the data flow, with halos and blockages
+   * - ``POST_FLOORPLAN_TCL``
+     - ``flow/scripts/scan_replace.tcl``
+     - Every flop replaced by its scan twin
+   * - ``TAPCELL_TCL``, ``MAKE_TRACKS``
+     - ``flow/scripts/tapcell.tcl``, ``make_tracks.tcl``
+     - Tap cells and routing tracks
+   * - ``PDN_TCL``
+     - ``flow/LEVEL/pdn.tcl``
+     - Power grid, rings and supply pins
+   * - ``PRE_IO_PLACEMENT_TCL``
+     - ``flow/LEVEL/pins.tcl``
+     - Pins by side and layer, each clock pin in the middle of its group
+   * - ``POST_GLOBAL_PLACE_SKIP_IO_TCL``
+     - ``flow/scripts/scan_stitch.tcl``
+     - Chains stitched by location, one clock a chain
+   * - ``POST_RESIZE_TCL``
+     - ``flow/scripts/place_repair.tcl``
+     - Repair after placement with the set-up's placement margin
+   * - ``POST_CTS_TCL``
+     - ``flow/scripts/post_cts.tcl``
+     - The SRAM clock lead, then timing repair after the tree with the set-up's
+       margins
+   * - ``PRE_GLOBAL_ROUTE_TCL``, ``FASTROUTE_TCL``
+     - ``flow/scripts/pre_global_route.tcl``, ``fastroute.tcl``
+     - Settings of global routing and its repair
+   * - ``POST_TAPCELL_TCL``, ``PRE_RESIZE_TCL``, ``PRE_DETAIL_PLACE_TCL``, ``PRE_CTS_TCL``
+     - ``root_gates.tcl``, ``channels.tcl``, ``channel_fence.tcl``, ``lift_fence.tcl``
+       of the top
+     - Hooks that only the top of Moorhen-HIST needs: root clock gates beside the
+       tiles' clock pins, and the channels between the tiles that carry only
+       repeaters
+
+A level with hardened blocks inside names their views in its settings
+(``ADDITIONAL_LEFS``, ``ADDITIONAL_*_LIBS`` and ``ADDITIONAL_GDS``, as the top does with
+``TILE_VIEWS``), and the Makefile makes its synthesis wait for them.
+
+Own checks
+----------
+
+The sign-off command is the project's sign-off, and the own checks cover what it does
+not measure. Each check prints its progress, ends with ``PASS`` or ``FAIL``, and fails
+when it can't run. Each was seen to fail once on a bad input kept in ``tests/cases/``,
+and a check with a target ending in ``-broken`` runs that input again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Rules in
+     - What it holds
+   * - ``signoff-tile``, ``signoff-top``
+     - Makefile
+     - The sign-off command on each level, into ``build/signoff/LEVEL``
+   * - ``check-floorplan-tile``
+     - Makefile, ``flow/check_floorplan.tcl``
+     - The placed level against its ``targets.tcl``
+   * - ``check-utilization``
+     - ``flow/checks/checks.mk``
+     - Starting utilization of both floorplans
+   * - ``check-tm2``
+     - ``flow/checks/checks.mk``
+     - TopMetal2 spacing of wide lines on the final top
+   * - ``check-idle-power``
+     - ``flow/checks/checks.mk``
+     - Idle against full-load standard-cell power from gate-level activity
+   * - ``check-ir-share``
+     - ``flow/checks/checks.mk``
+     - Static IR drop of tile and top added rail by rail against 3%
+   * - ``check-clock-gating``
+     - ``flow/ci/ci.mk``
+     - Flops behind clock gates over the tiles and the top
+   * - ``check-scan-tile``, ``check-scan-top`` (and ``-broken``)
+     - ``tests/scan/scan.mk``
+     - A flush of every chain of the final netlists
+   * - ``check-rc-correlation``, ``check-margins`` (and ``-broken``)
+     - ``flow/checks/correlation.mk``
+     - The two results of the flow bring-up on the routed tile
+   * - ``check-flat-timing`` (and ``-broken``)
+     - ``flow/views.mk``
+     - Timing of the top over four tile copies from the hand-off views
+   * - ``proofs``, ``xcheck``
+     - Makefile, ``tests/formal/``, ``tests/xcheck/``
+     - Formal proofs and the four-state reset simulation
+   * - ``clock-report``, ``doc-tables``
+     - ``flow/checks/integration.mk``
+     - Clock insertion and port slack of the routed levels, and the measured tables
+       of this guide and of the integration notes. These report and never judge
+   * - ``own-checks``
+     - Makefile
+     - ``handoff``, then the checks above from ``check-utilization`` to ``xcheck``
+   * - ``ci``
+     - ``flow/ci/ci.mk``
+     - The test command of continuous integration: lock, design, bench, coverage,
+       mutants, unit tests, bounded proofs, the tile through placement with its
+       floorplan, scan and supply checks, and early sign-off of both levels
+
+``make -k signoff`` runs ``make all``, both sign-off runs and ``own-checks``. It takes
+hours, so CI runs only ``make ci``.
+
+Correlation and margin tables
+-----------------------------
+
+The technology set-up is held to two results on the routed tile: the per-layer RC of
+the estimate agrees with OpenRCX within 5% in total net capacitance and within 10% in
+delay on the 200 worst paths, and no endpoint that meets its margin after global
+routing fails after detailed routing and extraction. The commands below remake the
+tables from the databases in ``build``. They read the tile's ORFS results, because the
+rules in ``flow/checks/correlation.mk`` name ``hist_tile``, so point
+``CORRELATION_RESULTS`` and ``CORRELATION_ODB`` there at your own level to measure it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Command
+     - Output in ``build/correlation/``
+     - Figures
+   * - Parasitics correlation
+     - ``make check-rc-correlation``
+     - ``rc/rc_correlation.txt``, ``rc/rc_paths.csv``
+     - Moorhen-HIST parasitics correlation, section The first tile built with it
+   * - Global route margins
+     - ``make check-margins``
+     - ``margins/margin_table.txt``, ``margins/margin_endpoints.csv``
+     - same section
+   * - Layer RC factors
+     - ``make fit-layer-rc``, which rewrites ``flow/kit/layer_rc_factors.tsv``
+     - ``fit/``
+     - Moorhen-HIST parasitics correlation, section Fitting the factors
+   * - Failing on a bad input
+     - ``make check-rc-correlation-broken check-margins-broken``
+     - ``rc_broken/``, ``margins_broken/``
+     - Moorhen-HIST parasitics correlation, section Bad inputs
+
+Both results are measured on the tile only. The top's margin table is open: its
+margins were set from its own runs (R10 and R15), and no table is measured on it.
+Fit the factors again when the kit's RC, the extraction rules, the routing layers or
+the floorplan of the measured level change, and measure the correlation on a level
+that was routed with the new set-up, not on the one that the factors were fitted on.
+
+Run time
+--------
+
+The table gives the elapsed time of each stage from the ORFS logs of the signed-off
+runs (``build/LEVEL/logs/``), at the thread count that the logs report. Detailed
+routing takes most of each run. The tile's views, the hand-off views, sign-off and the
+own checks are not included.
+
+.. generated: runtimes
+
+.. list-table:: Run time of each stage
+   :header-rows: 1
+
+   * - Stage
+     - ``hist_tile``, run R14 (8 threads)
+     - ``moorhen_hist``, run R15 (8 threads)
+   * - Synthesis
+     - 21 s
+     - 4 s
+   * - Floorplan, macros, scan flops, power grid
+     - 7 s
+     - 6 s
+   * - Placement and scan stitching
+     - 1 min 13 s
+     - 36 s
+   * - Clock tree and repair
+     - 54 s
+     - 22 s
+   * - Global route and repair
+     - 1 min 31 s
+     - 51 s
+   * - Detailed route
+     - 6 min 26 s
+     - 13 min 31 s
+   * - Fill, final report, GDS
+     - 55 s
+     - 35 s
+   * - Whole flow
+     - 11 min 27 s
+     - 16 min 05 s
+
+.. end generated: runtimes
+
+Taking a new block through
+--------------------------
+
+1. Write the RTL and its design file, and run ``make kit`` to see the set-up that the
+   installed kit gives.
+2. Write the constraints of each mode, the level's ``config.mk``, its hooks and its
+   ``targets.tcl``, and add the level's line to the Makefile.
+3. Run ``synth-SUFFIX`` and ``floorplan-SUFFIX``, and look at the floorplan before you
+   place. Then run ``place-SUFFIX`` and ``check-floorplan-SUFFIX``.
+4. Take the level through ``cts-SUFFIX`` and ``grt-SUFFIX``, and read the timing
+   report of each stage against the set-up's margin of that stage before you route.
+5. Run ``final-SUFFIX``, write the sign-off configuration, and run the sign-off
+   command with its own ``--out`` folder.
+6. Measure the correlation and margin tables on the routed level, and the own
+   checks that apply to it.
+7. Write the hand-off views with ``make handoff`` and the measured tables of the
+   user guides with ``make clock-report doc-tables``.
