@@ -67,8 +67,8 @@ Technology set-up
 ``build/kit/setup.mk``, which ``flow/common.mk`` includes in every stage of every
 level, with ``build/kit/setup.rst`` (the table below) and ``build/kit/layer_rc.tcl``.
 The generator reads only the platform's ``config.mk``, its ``setRC.tcl``, the slow
-standard-cell Liberty, the standard-cell LEF and the committed factor table
-``flow/kit/layer_rc_factors.tsv``. Each of these is an input of the set-up, so a
+standard-cell Liberty, the standard-cell LEF and the committed layer RC table
+``flow/kit/layer_rc.tsv``. Each of these is an input of the set-up, so a
 change to the kit or to the table writes the set-up again and runs every stage after
 it. No file of the kit is copied into the repository.
 
@@ -148,21 +148,28 @@ The generator picks cells by what the Liberty and the LEF say of them, not by na
 
 .. end generated: setup
 
-The set-up only removes cells from the kit's choice and adds margin to its timing,
-with one exception. The per-layer RC of the estimate after global routing is the
-kit's ``setRC.tcl`` scaled by the factor table, which lowers the estimated
-capacitance to that of OpenRCX on the routed tile and so is not a tightening on its
-own. The set-up makes up for it by timing the slow corner with 1.12 times and the
-fast corner with 0.88 times the fitted capacitance, as sign-off extracts them, and by
-a setup margin of 0.20 ns after global routing instead of 0.10 ns. The per-layer RC is
-being reworked, and the current factors, their fit and the reasons for each step are
-in the Moorhen-HIST parasitics correlation document.
+The table above is the set-up in the build folder when the tables were written.
+The rows of the per-layer RC are left out, because that part is being reworked.
 
-A level can override the set-up in its own settings. The top of Moorhen-HIST keeps
-the kit's layer RC (``LAYER_PARASITICS_FILE`` names the platform's ``setRC.tcl``) and
-repairs with setup margins of 0.5 ns after the tree and 0.45 ns at global route,
-because its long spine nets lost more between the estimate and sign-off than the
-fitted values allow (runs R10 and R14).
+The don't-use list, the cell lists and the margins only remove cells from the kit's
+choice or add margin to its timing. The per-layer RC of the estimate after global
+routing is the exception. The generator writes ``layer_rc.tcl`` from the kit's
+``setRC.tcl`` with the resistance and capacitance of each routing layer and via taken
+from ``flow/kit/layer_rc.tsv``, which is measured against OpenRCX on the routed tile
+and so is neither a removal nor a tightening. The set-up covers the gap to sign-off
+by timing the slow corner with 1.12 times and the fast corner with 0.88 times that
+capacitance, as sign-off extracts them, and by a setup margin of 0.20 ns after global
+routing instead of 0.10 ns. ORFS sources ``layer_rc.tcl`` through
+``LAYER_PARASITICS_FILE`` in every stage. The table, its measurement and the reasons
+for each step are in the Moorhen-HIST parasitics correlation document.
+
+A level can add to the set-up in its own settings. The top of Moorhen-HIST keeps
+``sg13g2_buf_1`` out of repair (``DONT_USE_CELLS +=`` and ``MIN_BUF_CELL_AND_PORTS``),
+because such buffers on the spine's high-fanout nets lost most between the estimate
+and sign-off in run R10. Note that the signed-off runs predate the current set-up.
+Tile R14 used factors fitted to OpenRCX in place of the measured table, and top R15
+kept the kit's layer RC with setup margins of 0.5 ns after the tree and 0.45 ns at
+global route.
 
 Settings of a new level
 -----------------------
@@ -185,9 +192,9 @@ set-up at global route.
    * - ``flow/LEVEL/config.mk``
      - ``DESIGN_NAME``, ``VERILOG_FILES``, ``MODE_SDC`` (the functional mode),
        ``SDC_FILE`` (``flow_constraints.tcl`` or a level's own wrapper of it), the
-       utilization target, ``PLACE_DENSITY``, ``SCAN_CHAINS`` (``clock:index`` for
-       each chain that the level stitches) and the hooks below. It includes
-       ``../common.mk``
+       outline frozen at RTL freeze (``DIE_SIZE_UM``), the utilization target,
+       ``PLACE_DENSITY``, ``SCAN_CHAINS`` (``clock:index`` for each chain that the
+       level stitches) and the hooks below. It includes ``../common.mk``
    * - ``flow/LEVEL/func.sdc``, ``flow/LEVEL/shift.sdc``
      - The constraints of each mode, arranged by clock and interface, with a written
        reason for every exception. Port budgets count from the mean clock arrival
@@ -214,7 +221,8 @@ hook of Moorhen-HIST is a starting point for your own.
      - Job
    * - ``PRE_FLOORPLAN_TCL``
      - ``flow/LEVEL/floorplan.tcl``
-     - Die and core from the synthesized area and the target utilization
+     - Core inside the frozen outline, and a stop when the cells pass the placement
+       density
    * - ``MACRO_PLACEMENT_TCL``
      - ``flow/LEVEL/macros.tcl``
      - Macros placed from the data flow, with halos and blockages
@@ -243,6 +251,10 @@ hook of Moorhen-HIST is a starting point for your own.
    * - ``PRE_GLOBAL_ROUTE_TCL``, ``FASTROUTE_TCL``
      - ``flow/scripts/pre_global_route.tcl``, ``fastroute.tcl``
      - Settings of global routing and its repair
+   * - ``POST_GLOBAL_ROUTE_TCL``
+     - ``flow/scripts/post_global_route.tcl``
+     - The estimate that the repair used, as SPEF per corner and each net's length by
+       layer, for the correlation and margin checks
    * - ``POST_TAPCELL_TCL``, ``PRE_RESIZE_TCL``, ``PRE_DETAIL_PLACE_TCL``, ``PRE_CTS_TCL``
      - ``root_gates.tcl``, ``channels.tcl``, ``channel_fence.tcl``, ``lift_fence.tcl``
        of the top
@@ -294,7 +306,7 @@ and a check with a target ending in ``-broken`` runs that input again.
      - A flush of every chain of the final netlists
    * - ``check-rc-correlation``, ``check-margins`` (and ``-broken``)
      - ``flow/checks/correlation.mk``
-     - The two results of the flow bring-up on the routed tile
+     - The two results of the flow bring-up on both routed levels
    * - ``check-flat-timing`` (and ``-broken``)
      - ``flow/views.mk``
      - Timing of the top over four tile copies from the hand-off views
@@ -320,43 +332,45 @@ hours, so CI runs only ``make ci``.
 Correlation and margin tables
 -----------------------------
 
-The technology set-up is held to two results on the routed tile: the per-layer RC of
-the estimate agrees with OpenRCX within 5% in total net capacitance and within 10% in
-delay on the 200 worst paths, and no endpoint that meets its margin after global
-routing fails after detailed routing and extraction. The commands below remake the
-tables from the databases in ``build``. They read the tile's ORFS results, because the
-rules in ``flow/checks/correlation.mk`` name ``hist_tile``, so point
-``CORRELATION_RESULTS`` and ``CORRELATION_ODB`` there at your own level to measure it.
+The technology set-up is held to two results: the per-layer RC of the estimate agrees
+with OpenRCX within 5% in total net capacitance and within 10% in delay on the 200
+worst paths, and no endpoint that meets its margin after global routing fails after
+detailed routing and extraction. The checks read the estimate that the flow wrote in
+its global route session and the final database of each level, and they write under
+``build/correlation/LEVEL/``. The commands below remake the tables from the databases
+in ``build``. The tables themselves, with the run that each comes from, are kept in
+the Moorhen-HIST parasitics correlation document, and the per-layer RC and its tables
+are being reworked.
 
 .. list-table::
    :header-rows: 1
 
    * - Table
      - Command
-     - Output in ``build/correlation/``
-     - Figures
-   * - Parasitics correlation
-     - ``make check-rc-correlation``
-     - ``rc/rc_correlation.txt``, ``rc/rc_paths.csv``
-     - Moorhen-HIST parasitics correlation, section The first tile built with it
-   * - Global route margins
-     - ``make check-margins``
-     - ``margins/margin_table.txt``, ``margins/margin_endpoints.csv``
-     - same section
-   * - Layer RC factors
-     - ``make fit-layer-rc``, which rewrites ``flow/kit/layer_rc_factors.tsv``
-     - ``fit/``
-     - Moorhen-HIST parasitics correlation, section Fitting the factors
+     - Output in ``build/correlation/LEVEL/``
+   * - Parasitics correlation, slow corner
+     - ``make check-rc-correlation-tile``, ``make check-rc-correlation-top``
+       (``check-rc-correlation`` runs both)
+     - ``rc_correlation.txt``, ``rc_paths.csv``
+   * - Global route margins, setup at slow and hold at fast, in ``func`` and
+       ``shift``
+     - ``make check-margins-tile``, ``make check-margins-top`` (``check-margins``
+       runs both)
+     - ``margins/func/``, ``margins/shift/``
+   * - Layer RC figures: estimated and routed length, OpenRCX's R and C per um
+     - ``make measure-layer-rc-tile``, ``make measure-layer-rc-top``
+     - ``layer_rc.txt``
+   * - The committed layer RC table
+     - ``make update-layer-rc``, which measures the routed tile and rewrites
+       ``flow/kit/layer_rc.tsv``
+     - ``layer_rc.txt``
    * - Failing on a bad input
-     - ``make check-rc-correlation-broken check-margins-broken``
-     - ``rc_broken/``, ``margins_broken/``
-     - Moorhen-HIST parasitics correlation, section Bad inputs
+     - ``make check-rc-correlation-tile-broken check-margins-broken``
+     - ``build/correlation/hist_tile_broken/``, ``build/correlation/margins_broken/``
 
-Both results are measured on the tile only. The top's margin table is open: its
-margins were set from its own runs (R10 and R15), and no table is measured on it.
-Fit the factors again when the kit's RC, the extraction rules, the routing layers or
-the floorplan of the measured level change, and measure the correlation on a level
-that was routed with the new set-up, not on the one that the factors were fitted on.
+Measure the layer RC again when the kit's RC, the extraction rules, the routing
+layers or the tile's floorplan change, and judge the correlation on a level that was
+routed with the new set-up, not on the one that the table was measured on.
 
 Run time
 --------
