@@ -310,6 +310,10 @@ and a check with a target ending in ``-broken`` runs that input again.
    * - ``check-flat-timing`` (and ``-broken``)
      - ``flow/views.mk``
      - Timing of the top over four tile copies from the hand-off views
+   * - ``check-handoff-liberty``, ``check-handoff-lef`` (and ``-broken``)
+     - ``flow/checks/handoff_checks.mk``
+     - The tile's Liberty against its extracted timing, and the top's LEF against the
+       pins of its GDS
    * - ``proofs``, ``xcheck``
      - Makefile, ``tests/formal/``, ``tests/xcheck/``
      - Formal proofs and the four-state reset simulation

@@ -9,8 +9,8 @@ Moorhen-HIST interface, and its design in the Moorhen-HIST specification. This p
 gives what you need to place the block on a chip: its outline and pins, what its
 clocks, resets and ports expect, its scan chains, its power and the views.
 
-The measured figures come from the signed-off runs, tile R14 and top R15. The tables
-marked as generated are written by ``flow/checks/doc_tables.py``, and you can write
+The measured figures come from the signed-off runs, tile R14 and top R15. Every table
+whose title names a run is written by ``flow/checks/doc_tables.py``, and you can write
 them again from a new run as described in `Regenerating the tables`_.
 
 Outline and pins
@@ -826,8 +826,9 @@ During panel self-refresh (clock running, no valid pixels) the root clock gates 
 the tiles and only the top's input stages, synchronizers and ``mcu_`` side are
 clocked. The power figures rest on the typical corner and on activity from a
 simulation without cell delays, so they are estimates, and the SRAM power comes from
-the kit's typical model. Size your supply for the whole block at the slow corner with
-margin over the workload figure.
+the kit's typical model. The sign-off figures and the idle power check come from
+different simulations of the workload, so compare idle with the workload only within
+the idle power check. Size your supply with margin over the workload figure.
 
 .. generated: power
 
