@@ -24,28 +24,36 @@ TASKS = [
     ("bank_update.sby", "induction", 1200, 2),
 ]
 
-# Proof file, task, time limit, solvers and the assertion that the broken copy must fail
-BROKEN_TASKS = [
-    ("bank_update.sby", "induction_broken", 1200, 2, "harness.count_written"),
+# Broken bank updates that the induction task must fail. The task reads the
+# committed copy, and the other mutants are made from the RTL like the
+# testbench's broken forwards.
+BROKEN_PROOF = ("bank_update.sby", "induction_broken", 1200, 2)
+BROKEN_COPY = (
+    "bank_update_wrong_forward.sv",
+    "forward_value <= issue_hit_middle ? sum_value : written_value;",
+    "forward_value <= issue_hit_middle ? written_value : sum_value;",
+)
+MUTANTS = [
+    ("no newest forward", "base_value = sum_value;", "base_value = data_value;"),
+    ("read kept on a hit", "(update_valid && !(hit_newest || hit_middle || hit_oldest))", "update_valid"),
+    ("oldest update not compared", "assign hit_oldest = sum_valid && (sum_bin == update_bin);",
+     "assign hit_oldest = 1'b0;"),
 ]
-
-# RTL line and the line that replaces it in the broken copy
-MUTATIONS = {
-    "bank_update_wrong_forward.sv": (
-        "rtl/bank_update.sv",
-        "forward_value <= issue_hit_middle ? sum_value : written_value;",
-        "forward_value <= issue_hit_middle ? written_value : sum_value;",
-    ),
-}
+RTL = ROOT / "rtl/bank_update.sv"
+OUTPUT_LOCK = threading.Lock()
 
 
-def run_sby(out, proof, task, limit):
-    work = out / f"{Path(proof).stem}_{task}"
+def say(*lines):
+    with OUTPUT_LOCK:
+        print("\n".join(lines), flush=True)
+
+
+def run_sby(out, name, label, command, limit):
     started = time.monotonic()
-    print(f"{proof} {task}: running (limit {limit} s)", flush=True)
+    say(f"{label}: running (limit {limit} s)")
 
     # Run sby in its own process group, so a time-out also stops its solvers
-    process = subprocess.Popen(["sby", "-f", "-d", str(work), proof, task], cwd=HERE,
+    process = subprocess.Popen(command, cwd=HERE,
                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                start_new_session=True)
     try:
@@ -56,43 +64,63 @@ def run_sby(out, proof, task, limit):
         output, _ = process.communicate()
         output += "\ntime-out\n"
         returncode = None
-    (out / f"{Path(proof).stem}_{task}.log").write_text(output)
+    (out / f"{name}.log").write_text(output)
     summary = [line.split("summary: ", 1)[1] for line in output.splitlines() if "summary: " in line]
     return output, returncode, summary, time.monotonic() - started
 
 
 def run_task(out, proof, task, limit):
-    output, returncode, summary, elapsed = run_sby(out, proof, task, limit)
+    name = f"{Path(proof).stem}_{task}"
+    command = ["sby", "-f", "-d", str(out / name), proof, task]
+    output, returncode, summary, elapsed = run_sby(out, name, f"{proof} {task}", command, limit)
     passed = returncode == 0 and any("DONE (PASS" in line for line in output.splitlines())
     report = [f"  {line}" for line in summary if "Elapsed" not in line]
     report.append(f"{proof} {task}: {'pass' if passed else 'FAIL'} after {elapsed:.0f} s")
-    print("\n".join(report), flush=True)
+    say(*report)
     return passed
 
 
-def check_mutation(copy):
-    source, original, broken = MUTATIONS[copy]
-    rtl = [line for line in (ROOT / source).read_text().splitlines() if not line.strip().startswith("//")]
+def check_copy():
+    copy, original, broken = BROKEN_COPY
+    rtl = [line for line in RTL.read_text().splitlines() if not line.strip().startswith("//")]
     mutant = [line for line in (HERE / copy).read_text().splitlines() if not line.strip().startswith("//")]
     changed = [(old.strip(), new.strip()) for old, new in zip(rtl, mutant) if old != new]
-    if len(rtl) != len(mutant) or changed != [(original, broken)]:
-        print(f"{copy}: FAIL, differs from {source} in more than the swapped forward", flush=True)
+    passed = len(rtl) == len(mutant) and changed == [(original, broken)]
+    say(f"{copy}: {'one line off the RTL' if passed else 'FAIL, differs from the RTL in more than the forward'}")
+    return passed
+
+
+def run_broken(out, index, label, mutation):
+    proof, task, limit, _ = BROKEN_PROOF
+    name = f"bank_update_broken{index}"
+    work = out / name
+    say(f"{name} ({label}): setting up")
+    setup = subprocess.run(["sby", "-f", "-d", str(work), "--setup", proof, task], cwd=HERE,
+                           capture_output=True, text=True)
+    if setup.returncode != 0:
+        say(f"{name}: FAIL, sby set-up failed", setup.stdout + setup.stderr)
         return False
-    print(f"{copy}: one line off {source}", flush=True)
-    return True
 
+    # Put the mutant in place of the committed copy
+    if mutation is not None:
+        before, after = mutation
+        rtl = RTL.read_text()
+        if rtl.count(before) != 1:
+            say(f"{name}: FAIL, mutation pattern not found once in the RTL")
+            return False
+        (work / "src/bank_update.sv").write_text(rtl.replace(before, after))
 
-def run_broken(out, proof, task, limit, expected):
-    # Count the task as caught only on a failed base case of the harness assertion,
-    # because an undecided or timed-out run says nothing about the copy.
-    output, returncode, summary, elapsed = run_sby(out, proof, task, limit)
-    failed = [line for line in summary if "failed assertion" in line]
+    # Count the copy as caught only on a base-case failure of an assertion that
+    # the harness or the RTL makes, because an undecided run or a failed
+    # invariant alone shows no wrong count
+    output, returncode, summary, elapsed = run_sby(out, name, f"{name} ({label})", ["sby", str(work)], limit)
+    failed = [line.strip() for line in summary if "failed assertion" in line]
     caught = (returncode == 2 and any("DONE (FAIL" in line for line in output.splitlines())
-              and any(expected in line and " step " in line for line in failed))
-    report = [f"  {line}" for line in failed[:6]]
-    report.append(f"{proof} {task}: {'pass, failed as expected' if caught else 'FAIL, not caught'}"
+              and any("harness." in line and " step " in line for line in failed))
+    report = [f"  {line}" for line in dict.fromkeys(failed)]
+    report.append(f"{name} ({label}): {'pass, proof failed as it must' if caught else 'FAIL, not caught'}"
                   f" after {elapsed:.0f} s")
-    print("\n".join(report), flush=True)
+    say(*report)
     return caught
 
 
@@ -140,10 +168,10 @@ def main():
 
     results = []
     if args.broken:
-        for copy in MUTATIONS:
-            results.append((copy, check_mutation(copy)))
-        jobs = [(f"{proof} {task}", solvers, run_broken, (out, proof, task, limit, expected))
-                for proof, task, limit, solvers, expected in BROKEN_TASKS if selected(proof, task)]
+        results.append((BROKEN_COPY[0], check_copy()))
+        broken = [("older forwards swapped", None)] + [(label, (before, after)) for label, before, after in MUTANTS]
+        jobs = [(f"bank_update_broken{index}", BROKEN_PROOF[3], run_broken, (out, index, label, mutation))
+                for index, (label, mutation) in enumerate(broken)]
     else:
         jobs = [(f"{proof} {task}", solvers, run_task, (out, proof, task, limit))
                 for proof, task, limit, solvers in TASKS if selected(proof, task)]
