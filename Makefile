@@ -242,7 +242,7 @@ all: final-tile views-tile final-top
 
 signoff: signoff-tile signoff-top own-checks
 
-.PHONY: signoff-tile signoff-top own-checks proofs xcheck
+.PHONY: signoff-tile signoff-top own-checks proofs proofs-broken xcheck
 signoff-tile: all
 	signoff run signoff/hist_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/hist_tile
 
@@ -255,6 +255,9 @@ own-checks: all handoff checks check-clock-gating check-scan-tile check-scan-top
 proofs:
 	$(PYTHON) tests/formal/run_proofs.py --out $(BUILD)/formal
 
+proofs-broken:
+	$(PYTHON) tests/formal/run_proofs.py --broken --out $(BUILD)/formal-broken
+
 xcheck:
 	bash tests/xcheck/run.sh
 
@@ -262,6 +265,8 @@ xcheck:
 include $(ROOT)/flow/checks/checks.mk
 include $(ROOT)/flow/checks/correlation.mk
 include $(ROOT)/flow/views.mk
+include $(ROOT)/flow/checks/handoff_checks.mk
+include $(ROOT)/flow/checks/integration.mk
 include $(ROOT)/tests/scan/scan.mk
 
 # Continuous integration: see flow/ci/ci.mk

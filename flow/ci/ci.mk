@@ -21,7 +21,8 @@ ci-tests:
 	$(PYTHON) tests/unit/tile/run_tests.py --out $(CI_OUT)/unit_tile
 	OUT=$(CI_OUT)/unit_top bash tests/unit/top/run.sh
 	$(PYTHON) tests/formal/run_proofs.py --only read_sum --out $(CI_OUT)/formal
-	$(PYTHON) tests/formal/run_proofs.py --only bank_update --task bmc --task cover --out $(CI_OUT)/formal
+	$(PYTHON) tests/formal/run_proofs.py --only bank_update --task cover --task induction --out $(CI_OUT)/formal
+	$(PYTHON) tests/formal/run_proofs.py --broken --out $(CI_OUT)/formal-broken
 	bash tests/xcheck/run.sh
 
 # Tile through placement, its floorplan, scan and supply checks, and the early
