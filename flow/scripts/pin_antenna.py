@@ -1,11 +1,17 @@
 # Antenna areas on a block's pins
 #
-#   openroad -python -no_splash -exit -threads 2 flow/scripts/pin_antenna.py \
-#     --lef ABSTRACT.lef --odb FINAL.odb --out ANNOTATED.lef
+#   openroad -python -no_splash -exit -threads 1 flow/scripts/pin_antenna.py \
+#     --lef ABSTRACT.lef --odb BLOCK.odb --out ANNOTATED.lef
 #
-# ABSTRACT.lef is the abstract that block_views.tcl writes, FINAL.odb the
-# block's routed database (read, never written). The annotated abstract is
-# read back and compared with the figures before the script exits 0.
+# ABSTRACT.lef is the abstract that block_views.tcl writes and BLOCK.odb the
+# database it was written from, which is only read. Each pin gets the gate
+# area of every cell input on its net and the diffusion area of every driver
+# and diode there. The annotated abstract is read back and compared before
+# the script exits 0.
+#
+# The partial metal areas and ANTENNAMAXAREACAR of the hierarchical model are
+# not written, because check_antennas ignores them on a macro pin: the top of
+# R15 gave the same report with 5000 um2 of either on every tile pin.
 
 import argparse
 import math
@@ -17,7 +23,7 @@ import odb
 
 parser = argparse.ArgumentParser(description="Write a block abstract with the antenna areas of its pins.")
 parser.add_argument("--lef", required=True, help="abstract LEF of the block")
-parser.add_argument("--odb", required=True, help="routed database of the block")
+parser.add_argument("--odb", required=True, help="database of the block, read only")
 parser.add_argument("--out", required=True, help="annotated LEF to write")
 args = parser.parse_args()
 
