@@ -5,6 +5,7 @@ set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set channel [expr { round($::env(CHANNEL_UM) * $units) }]
 set track [expr { round(0.42 * $units) }]
+set column_pitch [expr { round(0.48 * $units) }]
 
 # Find the four tiles by master; tile t sits in row t / 2 (north first)
 # and column t % 2 (west first)
@@ -26,6 +27,8 @@ if { [lsort [dict keys $tiles]] != {0 1 2 3} } {
 # tiles mirrored so that their pins face the spine like the east ones.
 # The south row goes down onto the track grid and the north row follows
 # it by the widest channel on the grid that keeps within the limit.
+# Each tile's pin edge goes onto a column track as well, inward from the
+# core's edge, so that the tile's own tracks and pins fall on the top's.
 set middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
 set tile_height [[[dict get $tiles 0] getMaster] getHeight]
 set south_y [expr { ($middle - $channel / 2 - $tile_height) / $track * $track }]
@@ -35,7 +38,11 @@ dict for {index inst} $tiles {
   set width [$master getWidth]
   set row [expr { $index / 2 }]
   set column [expr { $index % 2 }]
-  set x [expr { $column == 0 ? [$core xMin] : [$core xMax] - $width }]
+  if { $column == 0 } {
+    set x [expr { ([$core xMin] + $width + $column_pitch - 1) / $column_pitch * $column_pitch - $width }]
+  } else {
+    set x [expr { ([$core xMax] - $width) / $column_pitch * $column_pitch }]
+  }
   set y [expr { $row == 0 ? $north_y : $south_y }]
   set orientation [expr { $column == 0 ? "MY" : "R0" }]
   place_macro -macro_name [$inst getName] -location [list [expr { double($x) / $units }] \
