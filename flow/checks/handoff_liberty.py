@@ -7,6 +7,10 @@ import re
 import subprocess
 import sys
 
+# Both figures come from one timer on the same extracted wires, so any
+# difference is an error of the view. 10 ps is a fifth of the pixel clock's
+# hold uncertainty (50 ps), and 1% of a 4 ns clock-to-output delay is a fifth
+# of its setup uncertainty (200 ps).
 TOLERANCE_PS = 10.0
 TOLERANCE_SHARE = 0.01
 CHECKED_TYPES = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "output"}
@@ -112,6 +116,17 @@ def table(group, templates, where):
     return dict(zip(loads, values))
 
 
+def interpolate(table, load):
+    """Look a load up in a one-dimensional table as a timer does, linear between and beyond the points."""
+    loads = sorted(table)
+    if len(loads) == 1:
+        return table[loads[0]]
+    upper = next((index for index, point in enumerate(loads) if point >= load), len(loads) - 1)
+    upper = min(max(upper, 1), len(loads) - 1)
+    low, high = loads[upper - 1], loads[upper]
+    return table[low] + (table[high] - table[low]) * (load - low) / (high - low)
+
+
 def view_figures(path):
     """Read the view's figures: {(kind, pin, edge, load): ns}, the clock pins and the view's loads."""
     library = read_liberty(path)
@@ -158,7 +173,13 @@ def view_figures(path):
                 found = timing.children(group_name)
                 if len(found) != 1:
                     raise ValueError(f"{where}: {len(found)} {group_name} groups on {name}")
-                for load, value in table(found[0], templates, f"{path}:{found[0].line}").items():
+                values = table(found[0], templates, f"{path}:{found[0].line}")
+                if check == "output" and None not in values:
+                    # Look up at the load plus the pin's own capacitance, which
+                    # the timer reading the view adds to the load of the arc
+                    capacitance = float(pin.attributes.get("capacitance", "0"))
+                    values = {load: interpolate(values, load + capacitance) for load in values}
+                for load, value in values.items():
                     key = (check, name, edge, load)
                     if key in figures:
                         raise ValueError(f"{where}: second {check} {edge} figure on {name}")
@@ -238,61 +259,77 @@ def label(key):
     return f"{check} {pin} {edge}" + (f" at {load:g} pF" if load is not None else "")
 
 
-def compare(corner, view, timed, underated, early, clocks):
-    """Print the comparison of one corner and return True when it passes."""
+def compare(corner, view, timings, early, clocks):
+    """Print the comparison of one corner and return True when it passes.
+
+    Setup and hold are judged against the timing with the constraints'
+    derates, which no reader of the view applies to a constraint again.
+    Clock-to-output is judged against the timing without them, because the
+    top's own cell derates scale the view's arc.
+    """
+    basis = {"setup": "signoff", "hold": "signoff", "output": "none"}
+    timed = {key: value for key, value in timings["signoff"].items() if basis[key[0]] == "signoff"}
+    timed.update({key: value for key, value in timings["none"].items() if basis[key[0]] == "none"})
     misses = []
     rows = []
     for key in sorted(set(view) | set(timed), key=lambda key: (key[0], key[1], key[2], key[3] or 0)):
         if key[1] in clocks:
-            misses.append(f"{label(key)}: a clock pin has a port figure")
+            misses.append((float("inf"), f"{label(key)}: a clock pin has a port figure"))
             continue
         theirs = view.get(key)
         ours = timed.get(key)
         if key not in timed:
-            misses.append(f"{label(key)}: the session did not time this figure")
+            misses.append((float("inf"), f"{label(key)}: the session did not time this figure"))
             continue
         if ours is None and theirs is None:
             continue
         if ours is None:
-            misses.append(f"{label(key)}: view {theirs:.5f} ns, no path in the routed tile")
+            misses.append((float("inf"), f"{label(key)}: view {theirs:.5f} ns, no path in the routed tile"))
             continue
         if theirs is None:
-            misses.append(f"{label(key)}: timed {ours:.5f} ns, missing from the view")
+            misses.append((float("inf"), f"{label(key)}: timed {ours:.5f} ns, missing from the view"))
             continue
         difference = (theirs - ours) * 1000.0
         limit = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(ours) * 1000.0)
         rows.append((abs(difference), difference, limit, key, theirs, ours))
         if abs(difference) > limit:
-            misses.append(f"{label(key)}: view {theirs:.5f} ns, timed {ours:.5f} ns, "
-                          f"{difference:+.1f} ps over {limit:.1f} ps")
+            misses.append((abs(difference), f"{label(key)}: view {theirs:.5f} ns, timed {ours:.5f} ns, "
+                                            f"{difference:+.1f} ps over {limit:.1f} ps"))
     if not rows:
-        misses.append("no figure was compared")
+        misses.append((float("inf"), "no figure was compared"))
 
-    # Report the worst of each kind, and the early outputs for reference
+    # Report the worst of each kind, then the other basis and the early
+    # outputs for reference
     for kind in ("setup", "hold", "output"):
         kind_rows = [row for row in rows if row[3][0] == kind]
         if kind_rows:
             worst = max(kind_rows)
-            print(f"handoff_liberty: {corner} {kind}: {len(kind_rows)} figures, worst {worst[1]:+.1f} ps "
-                  f"({label(worst[3])}: view {worst[4]:.5f} ns, timed {worst[5]:.5f} ns)")
+            outside = sum(row[0] > row[2] for row in kind_rows)
+            derates = "with" if basis[kind] == "signoff" else "without"
+            print(f"handoff_liberty: {corner} {kind} {derates} the constraints' derates: {len(kind_rows)} figures, "
+                  f"{outside} outside, worst {worst[1]:+.1f} ps ({label(worst[3])}: view {worst[4]:.5f} ns, "
+                  f"timed {worst[5]:.5f} ns)")
     for kind in ("setup", "hold", "output"):
-        differences = [((view[key] - value) * 1000.0, key) for key, value in underated.items()
+        other = "none" if basis[kind] == "signoff" else "signoff"
+        differences = [((view[key] - value) * 1000.0, key) for key, value in timings[other].items()
                        if key[0] == kind and value is not None and view.get(key) is not None]
         if differences:
             low, high = min(differences), max(differences)
-            print(f"handoff_liberty: {corner} {kind} without the constraints' derates (not judged): view minus "
+            derates = "with" if other == "signoff" else "without"
+            print(f"handoff_liberty: {corner} {kind} {derates} the constraints' derates (not judged): view minus "
                   f"timed from {low[0]:+.1f} ps ({label(low[1])}) to {high[0]:+.1f} ps ({label(high[1])})")
     early_rows = [((view[key] - value) * 1000.0, key) for key, value in early.items()
                   if value is not None and view.get(key) is not None]
     if early_rows:
-        low = min(early_rows)
-        print(f"handoff_liberty: {corner} early clock-to-output (not judged): the view is up to {low[0]:+.1f} ps "
-              f"from the early path ({label(low[1])})")
+        low, high = min(early_rows), max(early_rows)
+        print(f"handoff_liberty: {corner} output early path with the constraints' derates (not judged): view minus "
+              f"timed from {low[0]:+.1f} ps ({label(low[1])}) to {high[0]:+.1f} ps ({label(high[1])})")
 
     worst = max(rows) if rows else None
     summary = f"worst {worst[1]:+.1f} ps at {label(worst[3])}" if worst else "no figures"
     if misses:
-        for miss in misses[:40]:
+        misses.sort(key=lambda miss: -miss[0])
+        for severity, miss in misses[:40]:
             print(f"handoff_liberty: {corner} miss: {miss}")
         if len(misses) > 40:
             print(f"handoff_liberty: {corner} and {len(misses) - 40} more misses")
@@ -359,8 +396,7 @@ def main():
             timed_path = os.path.join(args.out, f"timed_{corner}.tsv")
             time_corner(args, corner, loads, timed_path)
             timings, early = read_timed(timed_path)
-            timed = timings["signoff"]
-            ports = {key[1] for key in timed}
+            ports = {key[1] for key in timings["signoff"]}
             extra = sorted(set(directions) - ports - clocks)
             arcless = [pin for pin in extra if not any(key[1] == pin for key in view)]
             if arcless:
@@ -369,7 +405,7 @@ def main():
             if len(arcless) < len(extra):
                 raise ValueError(f"view pins with arcs that the session did not time: "
                                  f"{' '.join(sorted(set(extra) - set(arcless))[:10])}")
-            passed = compare(corner, view, timed, timings["none"], early, clocks) and passed
+            passed = compare(corner, view, timings, early, clocks) and passed
         except (ValueError, RuntimeError, OSError) as error:
             print(f"handoff_liberty: FAIL {corner}: {error}")
             passed = False
