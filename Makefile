@@ -55,8 +55,9 @@ RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # Timing ECO on a routed level: $(call eco,LEVEL)
 # It resizes cells on the paths that miss with sign-off's scaling of the
-# extracted wires, routes the touched nets again, and writes the final
-# report and GDS of the flow variant eco.
+# extracted wires, routes the nets of the changed cells again, and writes the
+# final report and GDS of the flow variant eco. A level that misses nothing
+# passes through unchanged.
 ECO_SETTINGS = FLOW_VARIANT=eco ECO_RCX_RULES=$(RCX_RULES) ECO_RC_SCALES="slow 1.12 fast 0.88" \
   ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02
 eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
@@ -66,8 +67,13 @@ mkdir -p $(call eco_results,$(1))
 cp $(call results,$(1))/6_final.odb $(call eco_results,$(1))/6_eco_start.odb
 cp $(call results,$(1))/6_final.sdc $(call eco_results,$(1))/6_eco_start.sdc
 cp $(call results,$(1))/5_route.sdc $(call eco_results,$(1))/5_route.sdc
-$(call orfs,$(1),run,$($(1)_SETTINGS) $(ECO_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco)
-$(call orfs,$(1),do-6_final.sdc do-6_report do-gds,$($(1)_SETTINGS) $(ECO_SETTINGS))
+$(call orfs,$(1),run,$($(1)_SETTINGS) $(ECO_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl ECO_STEP=check RUN_LOG_NAME_STEM=6_eco_check)
+if [ -e $(call eco_results,$(1))/6_eco_needed ]; then \
+  $(call orfs,$(1),run,$($(1)_SETTINGS) $(ECO_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl ECO_STEP=repair RUN_LOG_NAME_STEM=6_eco) && \
+  $(call orfs,$(1),do-6_final.sdc do-6_report do-gds,$($(1)_SETTINGS) $(ECO_SETTINGS)); \
+else \
+  cp $(addprefix $(call results,$(1))/6_final.,odb gds v sdc) $(call eco_results,$(1))/; \
+fi
 endef
 
 # Stage rules of one level: $(call level,LEVEL,SUFFIX,FILES,SDC)
@@ -209,7 +215,7 @@ TILE_VIEW_STAGE = $(if $(filter 3_place,$(TILE_VIEW_SOURCE)),place,$(if $(filter
 TILE_VIEW_ODB = $(BUILD)/hist_tile/$(patsubst place,placed,$(TILE_VIEW_STAGE)).odb
 
 $(TILE_VIEWS)/inputs.sha: $(BUILD)/hist_tile/stamps/$(TILE_VIEW_STAGE).sha FORCE
-	@$(STAMP) $@ $< $(SCRIPTS)/block_views.tcl --text "$(TILE_VIEW_SOURCE) $(VIEW_RC_SCALES)"
+	@$(STAMP) $@ $< $(SCRIPTS)/block_views.tcl $(SCRIPTS)/pin_antenna.py --text "$(TILE_VIEW_SOURCE) $(VIEW_RC_SCALES)"
 
 $(TILE_VIEWS)/hist_tile.lef: $(TILE_VIEWS)/inputs.sha | $(TILE_VIEW_ODB)
 	mkdir -p $(TILE_VIEWS)
@@ -219,7 +225,21 @@ $(TILE_VIEWS)/hist_tile.lef: $(TILE_VIEWS)/inputs.sha | $(TILE_VIEW_ODB)
 	    VIEW_RC_SCALES="$(VIEW_RC_SCALES)"); \
 	  cp $(hist_tile_RESULTS)/hist_tile_$$corner.lib $(TILE_VIEWS)/hist_tile_$$corner.lib; \
 	done
-	cp $(hist_tile_RESULTS)/hist_tile.lef $@
+	$(PIN_ANTENNA) --lef $(hist_tile_RESULTS)/hist_tile.lef --odb $(TILE_VIEW_ODB) --out $@
+
+# Antenna areas of the tile's pins, from its own layout
+PIN_ANTENNA = $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -python -no_splash -exit -threads 1 \
+  $(SCRIPTS)/pin_antenna.py
+
+# An abstract that already carries a stale gate area must be refused
+.PHONY: check-pin-antenna-broken
+check-pin-antenna-broken: | $(TILE_VIEW_ODB)
+	mkdir -p $(BUILD)/pin_antenna_broken
+	if $(PIN_ANTENNA) --lef $(ROOT)/tests/cases/antenna/stale_gate_area.lef --odb $(TILE_VIEW_ODB) \
+	  --out $(BUILD)/pin_antenna_broken/hist_tile.lef > $(BUILD)/pin_antenna_broken/pin_antenna.log 2>&1; then \
+	  echo "pin_antenna: FAIL the stale abstract was accepted"; exit 1; fi
+	grep "already gives ANTENNAGATEAREA 1000" $(BUILD)/pin_antenna_broken/pin_antenna.log
+	@echo "pin_antenna: the stale abstract is refused as it must be"
 
 .PHONY: views-tile
 views-tile: $(TILE_VIEWS)/hist_tile.lef
