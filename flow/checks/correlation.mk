@@ -91,7 +91,7 @@ measure-layer-rc-$(2): $$($(1)_CORRELATION)/extracted_paths.tsv $(BUILD)/$(1)/fi
 	  --routed-lengths $$($(1)_CORRELATION)/routed_lengths.csv \
 	  --extracted-spef $$($(1)_CORRELATION)/extracted_nominal.spef \
 	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --rules $(CORRELATION_RULES) \
-	  --out $$($(1)_CORRELATION)/layer_rc.txt $$(LAYER_RC_WRITE)
+	  --out $$($(1)_CORRELATION)/layer_rc.txt $$(LAYER_RC_WRITE) $$(if $$(RUN),--source "run $$(RUN)")
 
 # Endpoint slacks of each check and mode, after global routing with the
 # flow's estimate and at the end with the scaled extraction
