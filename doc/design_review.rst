@@ -100,9 +100,9 @@ step of a run by the name that the run prints when the step starts.
      - Counters and the read sum saturate at all ones. A ``pix_sof`` inside an open
        frame closes it and sets ``missing_eof``.
      - Proof of ``read_sum`` by k-induction (smtbmc with z3), with covers at 2^31 and
-       2^32. Bounded proof of ``bank_update`` counts (smtbmc with z3), which passes.
-       The unbounded proof of ``bank_update`` (abc pdr) was undecided after 30 minutes
-       and is listed as a miss. Tile unit test ``bank_update``, saturation phase.
+       2^32. Unbounded proof of ``bank_update`` counts by k-induction (smtbmc with
+       yices, depth 48) with strengthening assertions, which passes, and a bounded
+       proof (smtbmc with z3). Tile unit test ``bank_update``, saturation phase.
        ``test=frames``, step ``R6 missing eof``. No testbench run reaches 2^32 in one
        bin
    * - S1
@@ -234,9 +234,12 @@ Other checks
        synthesis of the top
      - R2, R3, S1, S2, S3
    * - Proofs (``tests/formal``)
-     - ``read_sum`` proved by k-induction on smtbmc with z3. ``bank_update`` bounded
-       proof on smtbmc with z3 passes. ``bank_update`` unbounded proof on abc pdr,
-       undecided after 30 minutes, a listed miss
+     - ``read_sum`` proved by k-induction on smtbmc with z3. ``bank_update`` proved
+       by k-induction on smtbmc with yices, with 23 strengthening assertions that tie
+       the in-flight stages and the forwarding registers to the watched SRAM word,
+       and a bounded proof on smtbmc with z3. Four broken forwarding copies fail the
+       induction proof (``make proofs-broken``). abc pdr on the bare harness was
+       undecided after 30 minutes
      - R6
    * - Four-state check (``tests/xcheck/run.sh``)
      - No ``mcu_`` output and no tile status or read-valid output unknown in the 200

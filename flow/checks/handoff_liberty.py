@@ -116,17 +116,6 @@ def table(group, templates, where):
     return dict(zip(loads, values))
 
 
-def interpolate(table, load):
-    """Look a load up in a one-dimensional table as a timer does, linear between and beyond the points."""
-    loads = sorted(table)
-    if len(loads) == 1:
-        return table[loads[0]]
-    upper = next((index for index, point in enumerate(loads) if point >= load), len(loads) - 1)
-    upper = min(max(upper, 1), len(loads) - 1)
-    low, high = loads[upper - 1], loads[upper]
-    return table[low] + (table[high] - table[low]) * (load - low) / (high - low)
-
-
 def view_figures(path):
     """Read the view's figures: {(kind, pin, edge, load): ns}, the clock pins and the view's loads."""
     library = read_liberty(path)
@@ -175,10 +164,14 @@ def view_figures(path):
                     raise ValueError(f"{where}: {len(found)} {group_name} groups on {name}")
                 values = table(found[0], templates, f"{path}:{found[0].line}")
                 if check == "output" and None not in values:
-                    # Look up at the load plus the pin's own capacitance, which
-                    # the timer reading the view adds to the load of the arc
+                    # Time each table point at its load less the pin's own
+                    # capacitance, which the timer reading the view adds to
+                    # the load of the arc, so that no point is extrapolated.
+                    # A point below the pin capacitance can't be timed.
                     capacitance = float(pin.attributes.get("capacitance", "0"))
-                    values = {load: interpolate(values, load + capacitance) for load in values}
+                    unchecked += sum(load < capacitance for load in values)
+                    values = {round(load - capacitance, 9): value for load, value in values.items()
+                              if load >= capacitance}
                 for load, value in values.items():
                     key = (check, name, edge, load)
                     if key in figures:
