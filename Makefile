@@ -54,10 +54,11 @@ VIEW_RC_SCALES = slow 1.12 typ 1.00 fast 0.88
 RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # Timing ECO on a routed level: $(call eco,LEVEL)
-# It resizes cells on the paths that miss with sign-off's scaling of the
-# extracted wires, routes the nets of the changed cells again, and writes the
-# final report and GDS of the flow variant eco. A level that misses nothing
-# passes through unchanged.
+# Each round times the level with sign-off's scaling of the extracted wires
+# and, where it misses, resizes cells on the failing paths and routes the
+# nets of the changed cells again, in a session of its own. A level that
+# misses nothing passes through unchanged, and one that still misses after
+# three rounds stops the flow.
 ECO_SETTINGS = FLOW_VARIANT=eco ECO_RCX_RULES=$(RCX_RULES) ECO_RC_SCALES="slow 1.12 fast 0.88" \
   ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02
 eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
@@ -67,9 +68,15 @@ mkdir -p $(call eco_results,$(1))
 cp $(call results,$(1))/6_final.odb $(call eco_results,$(1))/6_eco_start.odb
 cp $(call results,$(1))/6_final.sdc $(call eco_results,$(1))/6_eco_start.sdc
 cp $(call results,$(1))/5_route.sdc $(call eco_results,$(1))/5_route.sdc
-$(call orfs,$(1),run,$($(1)_SETTINGS) $(ECO_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl ECO_STEP=check RUN_LOG_NAME_STEM=6_eco_check)
-if [ -e $(call eco_results,$(1))/6_eco_needed ]; then \
-  $(call orfs,$(1),run,$($(1)_SETTINGS) $(ECO_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl ECO_STEP=repair RUN_LOG_NAME_STEM=6_eco) && \
+for round in 1 2 3 4; do \
+  $(call orfs,$(1),run,$($(1)_SETTINGS) $(ECO_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl ECO_STEP=check RUN_LOG_NAME_STEM=6_eco_check_$$round); \
+  if [ ! -e $(call eco_results,$(1))/6_eco_needed ]; then break; fi; \
+  if [ $$round = 4 ]; then echo "eco: $(1) still misses after three rounds"; exit 1; fi; \
+  $(call orfs,$(1),run,$($(1)_SETTINGS) $(ECO_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl ECO_STEP=repair RUN_LOG_NAME_STEM=6_eco_$$round); \
+  mv $(call eco_results,$(1))/6_1_fill.odb $(call eco_results,$(1))/6_eco_start.odb; \
+done
+if [ -e $(call eco_results,$(1))/6_1_fill.sdc ]; then \
+  cp $(call eco_results,$(1))/6_eco_start.odb $(call eco_results,$(1))/6_1_fill.odb; \
   $(call orfs,$(1),do-6_final.sdc do-6_report do-gds,$($(1)_SETTINGS) $(ECO_SETTINGS)); \
 else \
   cp $(addprefix $(call results,$(1))/6_final.,odb gds v sdc) $(call eco_results,$(1))/; \
