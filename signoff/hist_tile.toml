@@ -1,10 +1,14 @@
 include = "signoff/hist_tile.limits.toml"
 design = "designs/hist_tile.json"
 
+# Build folder, which a trial run can point elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/hist_tile/synth.v"
-odb = "build/hist_tile/final.odb"
-gds = "build/hist_tile/final.gds"
+synth = "$build/hist_tile/synth.v"
+odb = "$build/hist_tile/final.odb"
+gds = "$build/hist_tile/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

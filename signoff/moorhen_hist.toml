@@ -1,23 +1,23 @@
 include = "signoff/moorhen_hist.limits.toml"
 design = "design.json"
 
-# Build folder of the top, which a trial run can point elsewhere
+# Build folder, which a trial run can point elsewhere
 [vars]
-top = "build/moorhen_hist"
+build = "build"
 
 [files]
-synth = "$top/synth.v"
-odb = "$top/final.odb"
-gds = "$top/final.gds"
+synth = "$build/moorhen_hist/synth.v"
+odb = "$build/moorhen_hist/final.odb"
+gds = "$build/moorhen_hist/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "hist_tile"
-lef = "build/hist_tile/views/hist_tile.lef"
-gds = "build/hist_tile/final.gds"
-lib = { slow = "build/hist_tile/views/hist_tile_slow.lib", typical = "build/hist_tile/views/hist_tile_typ.lib", fast = "build/hist_tile/views/hist_tile_fast.lib" }
+lef = "$build/hist_tile/views/hist_tile.lef"
+gds = "$build/hist_tile/final.gds"
+lib = { slow = "$build/hist_tile/views/hist_tile_slow.lib", typical = "$build/hist_tile/views/hist_tile_typ.lib", fast = "$build/hist_tile/views/hist_tile_fast.lib" }
 
 [[mode]]
 name = "func"
