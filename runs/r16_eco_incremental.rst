@@ -10,7 +10,7 @@ Runs, all with 4 threads in the build folder ``/var/cache/moorhen-hist/eco_dev``
   (+0.003 ns after repair). Detailed routing ended with no violation in 11 min 41 s.
 - The ``eco`` macro alone (``make ... --eval 'eco-tile: ; $(call eco,hist_tile)'``)
   on that tile with the flow of commit 35759af, and on copies of R10b's top and R14's
-  tile in sub-folders of their own. The top's rounds ran on the script just before
+  tile and R15's top in sub-folders of their own. The top's rounds ran on the script just before
   that commit, whose last change only makes a missing router report an error.
 
 Cause
@@ -133,9 +133,11 @@ Copy of R10b's top, with the views of the R14 tile:
     eco: 3 untouched nets with changed wires
     eco: worst setup 0.075 ns, worst hold 0.029 ns
 
-Copy of R14's tile, which meets timing: the check read +0.092 ns and +0.015 ns, and the
-stage's ``6_final.odb``, ``.gds``, ``.v`` and ``.sdc`` are byte for byte its inputs, in
-21 s.
+Copies of R14's tile and R15's top, which meet timing, passed through. The checks read
++0.092 ns and +0.015 ns on the tile, and +0.122 ns and +0.028 ns on the top, against
+sign-off's +0.094 and +0.023, and +0.123 and +0.037. On both, the stage's
+``6_final.odb``, ``.gds``, ``.v`` and ``.sdc`` are byte for byte its inputs (``cmp``),
+in 21 s and 16 s.
 
 .. list-table::
    :header-rows: 1
