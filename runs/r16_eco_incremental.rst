@@ -9,17 +9,18 @@ Runs, all with 4 threads in the build folder ``/var/cache/moorhen-hist/eco_dev``
   ``repair_timing -setup_margin 0 -hold_margin 0 -sequence unbuffer,sizeup,...``
   (+0.003 ns after repair). Detailed routing ended with no violation in 11 min 41 s.
 - The ``eco`` macro alone (``make ... --eval 'eco-tile: ; $(call eco,hist_tile)'``)
-  on that tile with the flow of commit 35759af, and on copies of R10b's top and R14's
-  tile and R15's top in sub-folders of their own. The top's rounds ran on the script just before
-  that commit, whose last change only makes a missing router report an error.
+  on that tile with the flow of commit 35759af, and on copies of R10b's top, R14's
+  tile and R15's top in sub-folders of their own. The rounds on R10b's top ran on the
+  script just before that commit, whose last change only makes a missing router
+  report an error.
 
 Cause
 -----
 
 The R10 logs kept only the second ECO attempt. The first was reproduced on a copy of
 R10b's top by resizing two buffers, with and without an extraction before the edit.
-Without it, the router routed the four touched nets. With it, the router stopped at
-once:
+Without it, the router went on to route the four touched nets. With it, the router
+stopped at once:
 
 ::
 
@@ -182,8 +183,8 @@ What failed or went unchecked
 -----------------------------
 
 The first repair round on the tile kept the clock rules on. Its router met 822
-violations in the first iteration and changed the wires of 192 untouched nets, and
-the round missed the pin swaps, since it compared only masters and places. The next
+violations in the first iteration and wrote 192 untouched nets again, and the round
+missed the pin swaps, since it compared only masters and places. The next
 round routed 393 nets, because a hold buffer on an SRAM input counted the SRAM as
 changed. Both are fixed above. The router writes the clock nets back without their
 rule opcodes, with the same geometry, so the count of changed wires leaves those
