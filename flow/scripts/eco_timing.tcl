@@ -165,9 +165,15 @@ foreach net [$block getNets] {
   }
 }
 
-# Route the touched nets and fill the rows again
+# Route the touched nets, and repair antenna violations on them as the
+# flow's route stage does
 set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+if { [repair_antennas] } {
+  detailed_route {*}$route_args
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
 foreach {net rule} $rules {
   $net setNonDefaultRule $rule
 }
@@ -181,6 +187,11 @@ puts "eco: $violations router violations"
 if { $violations > 0 } {
   error "eco: the route ends with $violations violations"
 }
+if { $antennas > 0 } {
+  error "eco: the route ends with antenna violations"
+}
+
+# Fill the rows again
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
