@@ -9,10 +9,10 @@ Runs, all with 4 threads in the build folder ``/var/cache/moorhen-hist/eco_dev``
   ``repair_timing -setup_margin 0 -hold_margin 0 -sequence unbuffer,sizeup,...``
   (+0.003 ns after repair). Detailed routing ended with no violation in 11 min 41 s.
 - The ``eco`` macro alone (``make ... --eval 'eco-tile: ; $(call eco,hist_tile)'``)
-  on that tile with the flow of commit 35759af, and on copies of R10b's top, R14's
+  on that tile with the flow of commit b33a908, and on copies of R10b's top, R14's
   tile and R15's top in sub-folders of their own. The rounds on R10b's top ran on the
-  script just before that commit, whose last change only makes a missing router
-  report an error.
+  script of just before commit 35759af, without the antenna check of b33a908 and
+  with a missing router report taken as no violation.
 
 Cause
 -----
@@ -81,8 +81,9 @@ hold misses, and locks every cell whose master is unchanged around
 moved cell, and of both nets of a pin that moved to another net (a pin swap or a hold
 buffer), inside ``global_route -start_incremental`` and ``-end_incremental``. The
 clock tree's non-default rules are taken off for ``detailed_route`` and put back
-after it. The session stops if the router's report lists any violation, and counts
-the untouched nets whose wires the router changed.
+after it. Antennas are repaired and checked as in the flow's route stage. The session
+stops if the router's report lists any violation or an antenna violation is left, and
+counts the untouched nets whose wires the router changed.
 
 The ``eco`` macro runs up to three rounds. A level that meets timing at the first
 check passes through: the flow's ``6_final`` odb, GDS, netlist and SDC are copied,
@@ -109,14 +110,15 @@ Tile routed without setup margin, one round:
     eco: 4 cells changed, new or moved, and 9 pins on another net
     eco: 16 of 22218 signal nets routed again
     [INFO DRT-0199]   Number of violations = 17.   (then 4, 3, 0)
+    [INFO ANT-0002] Found 0 net violations.
     eco: 0 router violations
     eco: 2 untouched nets with changed wires
     eco: worst setup 0.012 ns, worst hold 0.028 ns
     eco: the level meets timing
 
 The final DEF differs from the flow's in the geometry of 17 of 22,217 nets: the 15
-old nets routed again and the two that the log names. The stage took 5 min 11 s with
-its two checks, the final report and the GDS, of which the route took 1 min 37 s.
+old nets routed again and the two that the log names. The stage took 5 min 6 s with
+its two checks, the final report and the GDS, of which the route took 1 min 29 s.
 
 Copy of R10b's top, with the views of the R14 tile:
 
@@ -175,7 +177,7 @@ in 21 s and 16 s.
      - 0
    * - ECO stage (min:s)
      - -
-     - 5:11
+     - 5:06
      - -
      - 6:00
 
