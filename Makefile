@@ -212,6 +212,7 @@ endef
 SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 hist_tile_SETTINGS =
 hist_tile_PICTURE_LEFS = $(SRAM_LEF)
+hist_tile_ECO = 1
 $(eval $(call level,hist_tile,tile,designs/hist_tile.json,$(ROOT)/flow/hist_tile/func.sdc))
 
 # Views of the tile, one corner a session so that each corner's
@@ -221,6 +222,11 @@ TILE_VIEWS = $(BUILD)/hist_tile/views
 TILE_VIEW_STAGE = $(if $(filter 3_place,$(TILE_VIEW_SOURCE)),place,$(if $(filter 4_cts,$(TILE_VIEW_SOURCE)),cts,final))
 TILE_VIEW_ODB = $(BUILD)/hist_tile/$(patsubst place,placed,$(TILE_VIEW_STAGE)).odb
 
+# Views of the final tile come from the ECO's database where the tile has one
+TILE_VIEW_ECO = $(and $(hist_tile_ECO),$(filter final,$(TILE_VIEW_STAGE)))
+TILE_VIEW_VARIANT = $(if $(TILE_VIEW_ECO),FLOW_VARIANT=eco)
+TILE_VIEW_RESULTS = $(if $(TILE_VIEW_ECO),$(call eco_results,hist_tile),$(hist_tile_RESULTS))
+
 $(TILE_VIEWS)/inputs.sha: $(BUILD)/hist_tile/stamps/$(TILE_VIEW_STAGE).sha FORCE
 	@$(STAMP) $@ $< $(SCRIPTS)/block_views.tcl $(SCRIPTS)/pin_antenna.py --text "$(TILE_VIEW_SOURCE) $(VIEW_RC_SCALES)"
 
@@ -229,10 +235,10 @@ $(TILE_VIEWS)/hist_tile.lef: $(TILE_VIEWS)/inputs.sha | $(TILE_VIEW_ODB)
 	for corner in slow typ fast; do \
 	  $(call orfs,hist_tile,run,RUN_SCRIPT=$(SCRIPTS)/block_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_SOURCE=$(TILE_VIEW_SOURCE) CORNERS=$$corner VIEW_RCX_RULES=$(RCX_RULES) \
-	    VIEW_RC_SCALES="$(VIEW_RC_SCALES)"); \
-	  cp $(hist_tile_RESULTS)/hist_tile_$$corner.lib $(TILE_VIEWS)/hist_tile_$$corner.lib; \
+	    VIEW_RC_SCALES="$(VIEW_RC_SCALES)" $(TILE_VIEW_VARIANT)); \
+	  cp $(TILE_VIEW_RESULTS)/hist_tile_$$corner.lib $(TILE_VIEWS)/hist_tile_$$corner.lib; \
 	done
-	$(PIN_ANTENNA) --lef $(hist_tile_RESULTS)/hist_tile.lef --odb $(TILE_VIEW_ODB) --out $@
+	$(PIN_ANTENNA) --lef $(TILE_VIEW_RESULTS)/hist_tile.lef --odb $(TILE_VIEW_ODB) --out $@
 
 # Antenna areas of the tile's pins, from its own layout
 PIN_ANTENNA = $(FLOW_HOME)/../tools/install/OpenROAD/bin/openroad -python -no_splash -exit -threads 1 \
@@ -253,10 +259,7 @@ views-tile: $(TILE_VIEWS)/hist_tile.lef
 
 # Top
 moorhen_hist_SETTINGS = TILE_VIEWS=$(TILE_VIEWS)
-# The timing ECO stays off until its detailed route keeps the routed nets:
-# on the top of R10 it routed every net again (101,839 violations in its
-# first iteration, runs/r10)
-moorhen_hist_ECO =
+moorhen_hist_ECO = 1
 moorhen_hist_PICTURE_LEFS = $(TILE_VIEWS)/hist_tile.lef
 moorhen_hist_EXTRA_SYNTH = $(TILE_VIEWS)/hist_tile.lef $(TILE_VIEWS)/hist_tile_slow.lib \
   $(TILE_VIEWS)/hist_tile_typ.lib $(TILE_VIEWS)/hist_tile_fast.lib
