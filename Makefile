@@ -34,19 +34,28 @@ design_files = $(addprefix $(ROOT)/,$(shell $(PYTHON) -c \
 
 # Technology set-up
 LAYER_RC_TABLE = $(ROOT)/flow/kit/layer_rc.tsv
+TOP_LAYER_RC_TABLE = $(ROOT)/flow/moorhen_hist/layer_rc.tsv
 KIT_INPUTS = $(ROOT)/flow/kit/make_setup.py $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl \
   $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  $(LAYER_RC_TABLE)
+  $(LAYER_RC_TABLE) $(TOP_LAYER_RC_TABLE)
 
 $(BUILD)/kit/inputs.sha: FORCE
 	@$(STAMP) $@ $(KIT_INPUTS)
 
 $(BUILD)/kit/setup.mk: $(BUILD)/kit/inputs.sha
 	$(PYTHON) $(ROOT)/flow/kit/make_setup.py --platform-dir $(PLATFORM_DIR) --out-dir $(BUILD)/kit \
-	  --layer-rc $(LAYER_RC_TABLE)
+	  --layer-rc $(LAYER_RC_TABLE) --level-layer-rc moorhen_hist=$(TOP_LAYER_RC_TABLE)
 
-.PHONY: kit
+.PHONY: kit check-setup-broken
 kit: $(BUILD)/kit/setup.mk
+
+# A level table that lowers a capacitance of the set-up must be refused
+check-setup-broken:
+	if $(PYTHON) $(ROOT)/flow/kit/make_setup.py --platform-dir $(PLATFORM_DIR) --out-dir $(BUILD)/kit_broken \
+	  --layer-rc $(LAYER_RC_TABLE) --level-layer-rc moorhen_hist=$(ROOT)/tests/cases/kit/lowered_layer_rc.tsv \
+	  2>&1 | tee $(BUILD)/kit_broken.log; then echo "make_setup: FAIL the lowered table was taken"; exit 1; fi
+	grep -q "lowers Metal3 below the set-up" $(BUILD)/kit_broken.log
+	@echo "make_setup: the lowered table is refused as it must be"
 
 # Scaling of the kit's single nominal extraction model to each corner, as
 # sign-off scales it
@@ -261,7 +270,7 @@ views-tile: $(TILE_VIEWS)/hist_tile.lef
 moorhen_hist_SETTINGS = TILE_VIEWS=$(TILE_VIEWS)
 moorhen_hist_ECO = 1
 moorhen_hist_PICTURE_LEFS = $(TILE_VIEWS)/hist_tile.lef
-moorhen_hist_EXTRA_SYNTH = $(TILE_VIEWS)/hist_tile.lef $(TILE_VIEWS)/hist_tile_slow.lib \
+moorhen_hist_EXTRA_SYNTH = $(BUILD)/kit/layer_rc_moorhen_hist.tcl $(TILE_VIEWS)/hist_tile.lef $(TILE_VIEWS)/hist_tile_slow.lib \
   $(TILE_VIEWS)/hist_tile_typ.lib $(TILE_VIEWS)/hist_tile_fast.lib
 $(eval $(call level,moorhen_hist,top,design.json,$(ROOT)/flow/moorhen_hist/func.sdc $(ROOT)/flow/moorhen_hist/flow.sdc))
 $(BUILD)/moorhen_hist/stamps/synth.sha: | $(TILE_VIEWS)/hist_tile.lef
@@ -284,7 +293,7 @@ own-checks: all handoff checks check-clock-gating check-scan-tile check-scan-top
 
 # Each own check on its bad input, which it must fail
 .PHONY: own-checks-broken
-own-checks-broken: all check-scan-tile-broken check-scan-top-broken check-rc-correlation-broken check-margins-broken \
+own-checks-broken: all check-setup-broken check-scan-tile-broken check-scan-top-broken check-rc-correlation-broken check-margins-broken \
   check-flat-timing-broken check-handoff-liberty-broken check-handoff-lef-broken check-pin-antenna-broken proofs-broken
 
 proofs:

@@ -220,6 +220,8 @@ def main():
     parser.add_argument("--platform-dir", required=True)
     parser.add_argument("--out-dir", required=True)
     parser.add_argument("--layer-rc", help="table of measured layer RC, off by default")
+    parser.add_argument("--level-layer-rc", action="append", default=[], metavar="LEVEL=TABLE",
+                        help="a level's own measured table, which may only raise the set-up's capacitance")
     args = parser.parse_args()
 
     platform = args.platform_dir
@@ -338,6 +340,26 @@ def main():
         write_layer_rc(read_layer_rc(layer_rc), table, layer_rc, args.layer_rc, layer_rc_out)
         log(f"wrote {layer_rc_out} with {len(table)} layers from {args.layer_rc}")
 
+    # Write each level's own layer RC, which must only tighten the set-up's
+    level_tables = {}
+    for entry in args.level_layer_rc:
+        level, _, path = entry.partition("=")
+        if not level or not os.path.isfile(path):
+            fail(f"bad level table {entry}")
+        if not args.layer_rc:
+            fail("a level table needs the set-up's table")
+        own = read_layer_table(path)
+        if set(own) != set(table):
+            fail(f"{path} sets other layers than {args.layer_rc}")
+        for name, (kind, resistance, capacitance) in own.items():
+            base = table[name]
+            if kind != base[0] or resistance < base[1] or (capacitance or 0) < (base[2] or 0):
+                fail(f"{path} lowers {name} below the set-up's {args.layer_rc}")
+        level_out = os.path.abspath(os.path.join(args.out_dir, f"layer_rc_{level}.tcl"))
+        write_layer_rc(read_layer_rc(layer_rc), own, layer_rc, path, level_out)
+        level_tables[level] = (path, own)
+        log(f"wrote {level_out} from {path}")
+
     # Write the make include
     include = os.path.join(args.out_dir, "setup.mk")
     with open(include, "w") as out:
@@ -381,6 +403,11 @@ def main():
             value = (f"{resistance:.2f} ohm a cut" if capacitance is None
                      else f"{resistance:.3f} ohm/um, {capacitance:.4f} fF/um")
             rows.append((f"layer RC of {name}", value, "measured on the routed tile (layer_rc.tsv)"))
+        for level, (path, own) in level_tables.items():
+            for name, (kind, resistance, capacitance) in own.items():
+                if own[name] != table[name]:
+                    rows.append((f"layer RC of {name} at {level}", f"{resistance:.3f} ohm/um, {capacitance:.4f} fF/um",
+                                 f"measured on the routed {level} ({os.path.basename(path)})"))
         for corner, scale in CORNER_CAPACITANCE:
             rows.append((f"layer capacitance at {corner}", f"x{scale:.2f} of the measured values",
                          "sign-off's extraction at that corner"))

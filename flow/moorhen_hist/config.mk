@@ -58,6 +58,13 @@ export PRE_CTS_TCL = $(TOP_DIR)/lift_fence.tcl
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/tile_antennas.tcl
 
+# Layer RC of the top's own estimate. OpenRCX gives the top 12 to 23% more
+# capacitance per um on Metal2 to Metal4 than the tile, where the tile buses
+# run side by side through the spine, and with the tile's values the top's
+# estimate was 24% under OpenRCX and lost up to 1.2 ns to sign-off (run R17).
+# Each value is at least the set-up's, which the set-up checks.
+export LAYER_PARASITICS_FILE = $(BUILD_DIR)/kit/layer_rc_moorhen_hist.tcl
+
 # Repair buffers. Fanout buffers of the packet decoder's commit logic on
 # the spine were sg13g2_buf_1 driving 47 to 81 fF at 0.36 to 0.43 ns each,
 # and those paths lost most between the estimate and sign-off (run R10).

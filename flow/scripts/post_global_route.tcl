@@ -1,5 +1,19 @@
 # Estimate of the global route
 
+# Repair timing once more at the end of the stage. The stage repairs before
+# its last incremental routes and its antenna repair, and on the top of run
+# R17 a commit path of the packet decoder went from no setup violation at
+# that repair to -1.12 ns at the stage's end, which two upsizes fix.
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
 # Write the estimated parasitics of each corner and each net's estimated
 # length by layer, from the routes of this session. The correlation and
 # margin checks read these, so that they judge the estimate that the
