@@ -35,3 +35,9 @@ r15,2026-12-25,f91268d,moorhen_hist,cts,0.23,0,0.08,,,,r15_top_signoff.rst
 r15,2026-12-25,f91268d,moorhen_hist,global_route,0.474,0,0.060,0,,,r15_top_signoff.rst
 r15,2026-12-25,f91268d,moorhen_hist,signoff --record,0.123,0,0.037,0,0,199862,r15_top_signoff.rst
 r15,2026-12-25,f91268d,moorhen_hist,flat timing (own),0.091,0,0.022,,,,r15_top_signoff.rst
+r16,2026-12-25,f05b3a3,hist_tile,global_route,0.003,0,,,,,r16_eco_incremental.rst
+r16,2026-12-25,b33a908,hist_tile,eco check (own),-0.120,-0.74,0.015,,0,,r16_eco_incremental.rst
+r16,2026-12-25,b33a908,hist_tile,eco (own),0.012,0,0.028,,0,,r16_eco_incremental.rst
+r17,2026-12-25,f05b3a3,hist_tile,margins (own),0.151,0,0.037,,,,r17_one_setup.rst
+r17,2026-12-25,f05b3a3,moorhen_hist,global_route,,,,6,,,r17_one_setup.rst
+r17,2026-12-25,8557780,moorhen_hist,signoff --only timing,-2.025,-4.06,0.050,0,,,r17_one_setup.rst
