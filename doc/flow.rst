@@ -149,7 +149,6 @@ The generator picks cells by what the Liberty and the LEF say of them, not by na
 .. end generated: setup
 
 The table above is the set-up in the build folder when the tables were written.
-The rows of the per-layer RC are left out, because that part is being reworked.
 
 The don't-use list, the cell lists and the margins only remove cells from the kit's
 choice or add margin to its timing. The per-layer RC of the estimate after global
@@ -163,13 +162,40 @@ routing instead of 0.10 ns. ORFS sources ``layer_rc.tcl`` through
 ``LAYER_PARASITICS_FILE`` in every stage. The table, its measurement and the reasons
 for each step are in the Moorhen-HIST parasitics correlation document.
 
-A level can add to the set-up in its own settings. The top of Moorhen-HIST keeps
-``sg13g2_buf_1`` out of repair (``DONT_USE_CELLS +=`` and ``MIN_BUF_CELL_AND_PORTS``),
-because such buffers on the spine's high-fanout nets lost most between the estimate
-and sign-off in run R10. Note that the signed-off runs predate the current set-up.
-Tile R14 used factors fitted to OpenRCX in place of the measured table, and top R15
-kept the kit's layer RC with setup margins of 0.5 ns after the tree and 0.45 ns at
-global route.
+A level can add to the set-up in its own settings, and only to tighten it:
+
+- The top reads a layer RC table of its own (``flow/moorhen_hist/layer_rc.tsv``),
+  measured on the routed top by the same method. Its buses run side by side through
+  the spine, and OpenRCX gives them 12 to 23% more capacitance per um than the tile's
+  wires. The generator writes it as ``layer_rc_moorhen_hist.tcl`` and stops if any
+  value is below the set-up's (``make check-setup-broken``).
+- The top keeps ``sg13g2_buf_1`` out of repair (``DONT_USE_CELLS +=`` and
+  ``MIN_BUF_CELL_AND_PORTS``), because such buffers on the spine's high-fanout nets
+  lost most between the estimate and sign-off in run R10.
+
+The global route stage of every level ends in ``flow/scripts/post_global_route.tcl``.
+It repairs timing once more after the stage's last incremental routes and its antenna
+repair, then writes the estimate of each corner (``5_1_grt_slow.spef``,
+``5_1_grt_fast.spef``) and each net's estimated length by layer
+(``5_1_grt_lengths.tsv``), which the correlation and margin checks read.
+
+Timing ECO
+----------
+
+After the final report, each level passes through a timing ECO stage (the ``eco``
+macro of the Makefile and ``flow/scripts/eco_timing.tcl``, switched on by
+``LEVEL_ECO = 1``). Each round extracts the level with sign-off's scaling and judges
+setup and hold against 0.05 and 0.02 ns. A level that meets both is copied through
+unchanged, with no route and no new GDS. Otherwise the round resizes cells on the
+failing paths, keeps every other cell locked, and routes again only the nets of
+changed or moved cells (``global_route -start_incremental``, ``odb::dbWire_destroy``
+on those nets, ``detailed_route``), with the clock tree's non-default rules taken off
+for the route and put back after it. It then repairs and checks antennas as the route
+stage does and stops on any router or antenna violation. A level that still misses
+after three rounds stops the flow. The tile's views and the level's ``final.odb``
+come from the ECO's database (``results/.../eco``). The correlation and margin checks
+read the flow's own ``6_final.odb`` of the base variant, since they judge the estimate
+against the first routing.
 
 Settings of a new level
 -----------------------
