@@ -17,6 +17,10 @@ moorhen_hist_CORRELATION_LIBS_fast = $(CORRELATION_LIBS_fast) $(TILE_VIEWS)/hist
 MARGIN_CORNER_setup = slow
 MARGIN_CORNER_hold = fast
 
+# Layer RC of each level's estimate
+hist_tile_CORRELATION_LAYER_RC = $(BUILD)/kit/layer_rc.tcl
+moorhen_hist_CORRELATION_LAYER_RC = $(BUILD)/kit/layer_rc_moorhen_hist.tcl
+
 # Constraints: the flow's for the paths, each mode's own for the margins
 hist_tile_CORRELATION_SDC = $(ROOT)/flow/scripts/flow_constraints.tcl
 moorhen_hist_CORRELATION_SDC = $(ROOT)/flow/moorhen_hist/flow.sdc
@@ -58,7 +62,7 @@ define $(1)_compare
 $(PYTHON) $(CORRELATION_SCRIPTS)/rc_correlation.py --database $(call results,$(1))/6_final.odb \
   --extracted-spef $$($(1)_CORRELATION)/extracted_slow.spef --extracted-paths $$($(1)_CORRELATION)/extracted_paths.tsv \
   --estimated-spef $$(2) --estimated-paths $$(1)/estimated_paths.tsv \
-  --layer-rc $(BUILD)/kit/layer_rc.tcl --rules $(CORRELATION_RULES) --out $$(1)
+  --layer-rc $$($(1)_CORRELATION_LAYER_RC) --rules $(CORRELATION_RULES) --out $$(1)
 endef
 
 $$($(1)_CORRELATION)/estimated_paths.tsv: $$($(1)_CORRELATION)/extracted_paths.tsv $(BUILD)/$(1)/final.odb
