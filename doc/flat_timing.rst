@@ -135,19 +135,22 @@ from ``scan_in[8]`` that the top's sign-off passes.
 Figures of the signed-off runs
 ------------------------------
 
-Runs R14 (tile) and R15 (top), commit f91268d's flow:
+Run R18 (both levels from a clean checkout of commit 973fada):
 
 ::
 
     corner mode    setup WNS  setup TNS  hold WNS  hold TNS  edge setup  edge hold  result
-    slow   func        0.091      0.000     0.057     0.000       0.147      0.754  pass
-    slow   shift       4.595      0.000     0.057     0.000      25.779      0.755  pass
-    fast   func        4.315      0.000     0.022     0.000       3.797      0.215  pass
-    fast   shift       6.213      0.000     0.022     0.000      28.343      0.215  pass
+    slow   func        0.079      0.000     0.182     0.000       0.647      0.627  pass
+    slow   shift       5.187      0.000     0.182     0.000      25.959      0.627  pass
+    fast   func        4.354      0.000     0.054     0.000       3.845      0.233  pass
+    fast   shift       6.442      0.000     0.054     0.000      28.391      0.233  pass
 
     Worst path from an input or to an output port (ns), reported and not judged
-    slow   func   setup    1.233  hold    0.271
-    fast   func   setup    3.505  hold    0.011
+    slow   func   setup    1.412  hold    0.263
+    fast   func   setup    3.724  hold    0.043
+
+Runs R14 (tile) and R15 (top) gave +0.091 ns setup and +0.022 ns hold between
+registers on commit f91268d's flow.
 
 The flat check found two faults that sign-off of the top alone could not see. On R11
 the tile's slow view, written from nominal parasitics, hid 12 ps on the released reset

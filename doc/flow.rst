@@ -416,34 +416,38 @@ own checks are not included.
    :header-rows: 1
 
    * - Stage
-     - ``hist_tile``, run R14 (8 threads)
-     - ``moorhen_hist``, run R15 (8 threads)
+     - ``hist_tile``, run R18 (8 threads)
+     - ``moorhen_hist``, run R18 (8 threads)
    * - Synthesis
-     - 21 s
-     - 4 s
+     - 17 s
+     - 3 s
    * - Floorplan, macros, scan flops, power grid
-     - 7 s
      - 6 s
+     - 3 s
    * - Placement and scan stitching
-     - 1 min 13 s
-     - 36 s
+     - 1 min 07 s
+     - 25 s
    * - Clock tree and repair
-     - 54 s
-     - 22 s
+     - 43 s
+     - 20 s
    * - Global route and repair
-     - 1 min 31 s
-     - 51 s
+     - 1 min 34 s
+     - 1 min 09 s
    * - Detailed route
-     - 6 min 26 s
-     - 13 min 31 s
+     - 5 min 08 s
+     - 11 min 22 s
    * - Fill, final report, GDS
-     - 55 s
-     - 35 s
+     - 40 s
+     - 27 s
    * - Whole flow
-     - 11 min 27 s
-     - 16 min 05 s
+     - 9 min 35 s
+     - 13 min 50 s
 
 .. end generated: runtimes
+
+In the same run the timing ECO took 10 s on the tile, which met timing at its first
+check, and 4 min on the top, which took two rounds. The tile's views took about
+1 min, sign-off about 8 min on each level, and the own checks about 45 min.
 
 Taking a new block through
 --------------------------

@@ -9,7 +9,8 @@ Moorhen-HIST interface, and its design in the Moorhen-HIST specification. This p
 gives what you need to place the block on a chip: its outline and pins, what its
 clocks, resets and ports expect, its scan chains, its power and the views.
 
-The measured figures come from the signed-off runs, tile R14 and top R15. Every table
+The measured figures come from run R18, which built and signed off both levels from a
+clean checkout of commit 973fada. Every table
 whose title names a run is written by ``flow/checks/doc_tables.py``, and you can write
 them again from a new run as described in `Regenerating the tables`_.
 
@@ -29,7 +30,7 @@ pins are on the south edge. Each clock pin stands in the middle of its group wit
    :header-rows: 1
 
    * - Figure
-     - Run R15
+     - Run R18
    * - Outline (LEF ``SIZE``)
      - 3,067.20 x 1,530.90 um, 2.004:1
    * - Signal pins
@@ -41,7 +42,7 @@ pins are on the south edge. Each clock pin stands in the middle of its group wit
 
 .. generated: pins
 
-.. list-table:: Signal pins, run R15
+.. list-table:: Signal pins, run R18
    :header-rows: 1
 
    * - Side
@@ -92,7 +93,7 @@ the layer of the pin.
 
 .. generated: obstructions
 
-.. list-table:: Obstructions of the abstract, run R15
+.. list-table:: Obstructions of the abstract, run R18
    :header-rows: 1
 
    * - Layer
@@ -159,7 +160,7 @@ lines.
 
 .. generated: supply
 
-.. list-table:: Supply pin shapes of the abstract, run R15
+.. list-table:: Supply pin shapes of the abstract, run R18
    :header-rows: 1
 
    * - Net
@@ -293,7 +294,7 @@ given in the second table.
 
 .. generated: clock-insertion
 
-.. list-table:: Insertion delay from the clock port, minimum / mean / maximum (spread), run R15
+.. list-table:: Insertion delay from the clock port, minimum / mean / maximum (spread), run R18
    :header-rows: 1
 
    * - Clock
@@ -305,45 +306,45 @@ given in the second table.
    * - ``pix_clk``
      - top registers
      - 1837
-     - 3.746 / 3.885 / 4.048 (0.302)
-     - 2.337 / 2.423 / 2.519 (0.181)
-     - 1.583 / 1.627 / 1.674 (0.092)
+     - 3.825 / 4.016 / 4.225 (0.401)
+     - 2.391 / 2.501 / 2.624 (0.233)
+     - 1.615 / 1.677 / 1.749 (0.135)
    * - ``pix_clk``
      - tile clock pins (``u_tile*/pix_clk``)
      - 4
-     - 1.651 / 1.689 / 1.730 (0.078)
-     - 1.012 / 1.034 / 1.058 (0.047)
-     - 0.642 / 0.652 / 0.665 (0.023)
+     - 1.687 / 1.778 / 1.861 (0.174)
+     - 1.031 / 1.083 / 1.133 (0.102)
+     - 0.655 / 0.682 / 0.711 (0.056)
    * - ``pix_clk``
      - clock gates
      - 40
-     - 1.047 / 3.121 / 3.545 (2.498)
-     - 0.649 / 1.945 / 2.204 (1.555)
-     - 0.421 / 1.307 / 1.476 (1.056)
+     - 1.024 / 3.256 / 3.700 (2.677)
+     - 0.635 / 2.026 / 2.294 (1.659)
+     - 0.416 / 1.362 / 1.531 (1.115)
    * - ``pix_clk``
      - top registers, mean in the sign-off report
      - -
-     - 3.874
-     - 2.423
-     - 1.638
+     - 4.006
+     - 2.501
+     - 1.687
    * - ``mcu_clk``
      - top registers
      - 62
-     - 0.655 / 0.710 / 0.750 (0.095)
-     - 0.413 / 0.446 / 0.471 (0.058)
-     - 0.278 / 0.299 / 0.314 (0.036)
+     - 0.667 / 0.708 / 0.741 (0.075)
+     - 0.419 / 0.444 / 0.466 (0.047)
+     - 0.282 / 0.298 / 0.311 (0.029)
    * - ``mcu_clk``
      - clock gates
      - 2
-     - 0.257 / 0.258 / 0.260 (0.003)
-     - 0.160 / 0.161 / 0.162 (0.002)
-     - 0.108 / 0.108 / 0.109 (0.001)
+     - 0.259 / 0.259 / 0.259 (0.000)
+     - 0.162 / 0.162 / 0.162 (0.000)
+     - 0.109 / 0.109 / 0.109 (0.000)
    * - ``mcu_clk``
      - top registers, mean in the sign-off report
      - -
-     - 0.709
-     - 0.445
-     - 0.300
+     - 0.707
+     - 0.444
+     - 0.299
 
 The sessions in the ``shift`` mode give the same insertion delays within 1 ps.
 
@@ -357,7 +358,7 @@ about 0.5 ns ahead of the tile's registers on purpose (``SRAM_CLOCK_LEAD_NS``).
 
 .. generated: tile-insertion
 
-.. list-table:: Insertion delay inside ``hist_tile`` from its ``pix_clk`` pin, run R14
+.. list-table:: Insertion delay inside ``hist_tile`` from its ``pix_clk`` pin, run R18
    :header-rows: 1
 
    * - Sinks
@@ -367,19 +368,19 @@ about 0.5 ns ahead of the tile's registers on purpose (``SRAM_CLOCK_LEAD_NS``).
      - fast 1.32 V -40 C (ns)
    * - tile registers
      - 2071
-     - 1.740 / 1.898 / 2.048 (0.308)
-     - 1.078 / 1.176 / 1.267 (0.189)
-     - 0.708 / 0.775 / 0.835 (0.127)
+     - 1.791 / 1.918 / 2.131 (0.340)
+     - 1.113 / 1.189 / 1.316 (0.203)
+     - 0.734 / 0.785 / 0.866 (0.132)
    * - SRAM clock pins
      - 8
-     - 1.364 / 1.435 / 1.478 (0.113)
-     - 0.837 / 0.882 / 0.911 (0.074)
-     - 0.546 / 0.578 / 0.597 (0.050)
+     - 1.404 / 1.439 / 1.480 (0.076)
+     - 0.867 / 0.889 / 0.917 (0.050)
+     - 0.572 / 0.587 / 0.609 (0.037)
    * - clock gates
      - 56
-     - 0.841 / 1.360 / 1.573 (0.731)
-     - 0.518 / 0.839 / 0.969 (0.451)
-     - 0.337 / 0.551 / 0.637 (0.300)
+     - 0.862 / 1.390 / 1.682 (0.820)
+     - 0.530 / 0.858 / 1.036 (0.506)
+     - 0.344 / 0.565 / 0.682 (0.338)
 
 .. end generated: tile-insertion
 
@@ -542,7 +543,7 @@ judges the same paths at slow and fast with its own extraction.
 
 .. generated: clock-references
 
-.. list-table:: Register that the port budgets count from, and its clock arrival, run R15
+.. list-table:: Register that the port budgets count from, and its clock arrival, run R18
    :header-rows: 1
 
    * - Clock
@@ -552,20 +553,20 @@ judges the same paths at slow and fast with its own extraction.
      - fast 1.32 V -40 C
    * - ``pix_clk``
      - func and shift
-     - ``u_pixel_input/slot_data1[6]$_DFF_P_/CLK`` at 3.885 ns
-     - ``u_stream_broadcast/g_stage[0].y[6]$_DFF_P_/CLK`` at 2.423 ns
-     - ``u_packet_decoder/cfg_data[9]$_DFF_P_/CLK`` at 1.627 ns
+     - ``u_packet_decoder/cfg_data[31]$_DFF_P_/CLK`` at 4.016 ns
+     - ``u_stream_broadcast/g_stage[0].data1[13]$_DFF_P_/CLK`` at 2.501 ns
+     - ``u_stream_broadcast/g_tile[2].data0[21]$_DFF_P_/CLK`` at 1.677 ns
    * - ``mcu_clk``
      - func and shift
-     - ``u_read_channel/u_irq_sync/stage1$_DFF_PN0_/CLK`` at 0.678 ns
-     - ``u_read_channel/u_irq_sync/stage1$_DFF_PN0_/CLK`` at 0.426 ns
+     - ``u_read_channel/u_irq_sync/stage1$_DFF_PN0_/CLK`` at 0.681 ns
+     - ``u_read_channel/mcu_rsp_data[21]$_DFF_PN0_/CLK`` at 0.461 ns
      - ``u_read_channel/u_irq_sync/stage1$_DFF_PN0_/CLK`` at 0.290 ns
 
 .. end generated: clock-references
 
 .. generated: ports-func
 
-.. list-table:: Worst port slack in ``func``, run R15
+.. list-table:: Worst port slack in ``func``, run R18
    :header-rows: 1
 
    * - Interface
@@ -575,75 +576,75 @@ judges the same paths at slow and fast with its own extraction.
      - fast (ns)
    * - Pixel stream inputs (``pix_``)
      - setup
-     - 1.527
-     - 2.675
-     - 3.329
+     - 2.095
+     - 3.020
+     - 3.542
    * - Pixel stream inputs (``pix_``)
      - hold
-     - 0.967
-     - 0.551
-     - 0.305
+     - 0.666
+     - 0.389
+     - 0.208
    * - Packet inputs (``pkt_``)
      - setup
-     - 1.833
-     - 2.900
-     - 3.503
+     - 2.532
+     - 3.291
+     - 3.726
    * - Packet inputs (``pkt_``)
      - hold
-     - 1.026
-     - 0.582
-     - 0.325
+     - 0.703
+     - 0.409
+     - 0.223
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - setup
-     - 7.777
-     - 8.408
-     - 8.761
+     - 7.548
+     - 8.222
+     - 8.662
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - hold
-     - 0.271
-     - 0.150
-     - 0.081
+     - 0.264
+     - 0.179
+     - 0.078
    * - Read responses and interrupt (``mcu_``)
      - setup
-     - 8.608
-     - 8.915
-     - 9.097
+     - 8.626
+     - 8.964
+     - 9.104
    * - Read responses and interrupt (``mcu_``)
      - hold
-     - 0.508
-     - 0.293
-     - 0.173
+     - 0.482
+     - 0.246
+     - 0.164
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - setup
-     - 2.450
-     - 3.500
-     - 4.047
+     - 2.686
+     - 3.610
+     - 4.109
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - hold
-     - 0.508
-     - 0.291
-     - 0.170
+     - 0.623
+     - 0.363
+     - 0.220
    * - Scan outputs (``scan_out``)
      - setup
-     - 1.504
-     - 3.058
-     - 3.974
+     - 1.694
+     - 3.154
+     - 4.027
    * - Scan outputs (``scan_out``)
      - hold
-     - 0.857
-     - 0.487
-     - 0.293
+     - 1.198
+     - 0.702
+     - 0.405
    * - Reset ports (bound by ``set_max_delay``)
      - setup
-     - 1.121
-     - 3.506
-     - 4.819
+     - 1.710
+     - 3.835
+     - 4.997
 
 .. end generated: ports-func
 
 .. generated: ports-shift
 
-.. list-table:: Worst port slack in ``shift``, run R15
+.. list-table:: Worst port slack in ``shift``, run R18
    :header-rows: 1
 
    * - Interface
@@ -653,69 +654,69 @@ judges the same paths at slow and fast with its own extraction.
      - fast (ns)
    * - Pixel stream inputs (``pix_``)
      - setup
-     - 26.855
-     - 28.003
-     - 28.657
+     - 27.424
+     - 28.348
+     - 28.869
    * - Pixel stream inputs (``pix_``)
      - hold
-     - 0.967
-     - 0.551
-     - 0.305
+     - 0.666
+     - 0.389
+     - 0.208
    * - Packet inputs (``pkt_``)
      - setup
-     - 27.161
-     - 28.228
-     - 28.831
+     - 27.860
+     - 28.619
+     - 29.054
    * - Packet inputs (``pkt_``)
      - hold
-     - 1.026
-     - 0.582
-     - 0.325
+     - 0.703
+     - 0.409
+     - 0.223
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - setup
-     - 27.777
-     - 28.408
-     - 28.761
+     - 27.548
+     - 28.222
+     - 28.663
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - hold
-     - 0.271
-     - 0.150
-     - 0.081
+     - 0.264
+     - 0.179
+     - 0.078
    * - Read responses and interrupt (``mcu_``)
      - setup
-     - 28.608
-     - 28.915
-     - 29.097
+     - 28.626
+     - 28.964
+     - 29.104
    * - Read responses and interrupt (``mcu_``)
      - hold
-     - 0.508
-     - 0.293
-     - 0.173
+     - 0.482
+     - 0.246
+     - 0.164
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - setup
-     - 26.995
-     - 28.046
-     - 28.593
+     - 27.232
+     - 28.156
+     - 28.655
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - hold
-     - 0.508
-     - 0.291
-     - 0.170
+     - 0.623
+     - 0.363
+     - 0.220
    * - Scan outputs (``scan_out``)
      - setup
-     - 26.050
-     - 27.604
-     - 28.520
+     - 26.240
+     - 27.700
+     - 28.573
    * - Scan outputs (``scan_out``)
      - hold
-     - 0.857
-     - 0.487
-     - 0.293
+     - 1.198
+     - 0.702
+     - 0.405
    * - Reset ports (bound by ``set_max_delay``)
      - setup
-     - 30.226
-     - 34.058
-     - 36.215
+     - 31.020
+     - 34.537
+     - 36.469
 
 .. end generated: ports-shift
 
@@ -840,33 +841,33 @@ the idle power check. Size your supply with margin over the workload figure.
      - Basis
      - Source
    * - Whole block on the workload
-     - 80.80 mW (67.3 mA at 1.2 V)
+     - 81.13 mW (67.6 mA at 1.2 V)
      - estimate, typical corner
-     - top sign-off, run R15
+     - top sign-off, run R18
    * - Four tiles, counted as sign-off counts them
-     - 68.63 mW
+     - 68.55 mW
      - estimate, typical corner
-     - top sign-off, run R15
+     - top sign-off, run R18
    * - Top's own cells
-     - 12.17 mW
+     - 12.58 mW
      - estimate, typical corner
-     - top sign-off, run R15
+     - top sign-off, run R18
    * - One tile
-     - 17.16 mW, of which SRAMs 5.10 mW
+     - 17.14 mW, of which SRAMs 5.10 mW
      - estimate, typical corner, SRAM power from the typical model
-     - tile sign-off, run R14
+     - tile sign-off, run R18
    * - Leakage, top's own cells
-     - 2.83 uW
+     - 3.22 uW
      - estimate, typical corner
-     - top sign-off, run R15
+     - top sign-off, run R18
    * - Standard cells on the workload, top and four tiles
-     - 84.05 mW
+     - 84.42 mW
      - estimate, typical corner
-     - ``make check-idle-power`` on runs R14 and R15
+     - ``make check-idle-power`` on runs R18 and R18
    * - Standard cells in idle (clock running, no valid pixels)
-     - 5.76 mW (6.85% of the workload)
+     - 5.92 mW (7.02% of the workload)
      - estimate, typical corner
-     - ``make check-idle-power`` on runs R14 and R15
+     - ``make check-idle-power`` on runs R18 and R18
 
 .. end generated: power
 
@@ -883,20 +884,20 @@ so a later run of the block may use more of it than these figures show.
    :header-rows: 1
 
    * - Rail
-     - Tile, run R14
-     - Top, run R15
+     - Tile, run R18
+     - Top, run R18
      - Block
      - Left to the chip
    * - ``VDD``
-     - 0.023% (0.27 mV) of 2%
-     - 0.083% (1.00 mV) of 1%
-     - 0.106% (1.27 mV)
-     - 2.89% (34.7 mV)
+     - 0.025% (0.30 mV) of 2%
+     - 0.062% (0.75 mV) of 1%
+     - 0.088% (1.05 mV)
+     - 2.91% (34.9 mV)
    * - ``VSS``
-     - 0.023% (0.27 mV) of 2%
-     - 0.072% (0.87 mV) of 1%
-     - 0.095% (1.14 mV)
-     - 2.90% (34.9 mV)
+     - 0.026% (0.31 mV) of 2%
+     - 0.052% (0.63 mV) of 1%
+     - 0.079% (0.94 mV)
+     - 2.92% (35.1 mV)
 
 .. end generated: ir
 
@@ -961,11 +962,17 @@ model are copies of the views that the top was built and signed off with
      - sign-off's DRC and LVS of the tile (``signoff-tile``) read
        ``build/hist_tile/final.gds``. The copy is checked by its checksum
    * - ``hist_tile.lef``
-     - read by the top's flow and by the top's sign-off as the tile's abstract.
-       No check compares it with the tile's GDS
+     - read by the top's flow and by the top's sign-off as the tile's abstract. Each
+       pin carries its gate and diffusion antenna areas from the tile's routed layout
+       (``flow/scripts/pin_antenna.py``), which sign-off's antenna check of the top
+       judges. No check compares its shapes with the tile's GDS
    * - ``hist_tile_slow.lib``, ``hist_tile_typ.lib``, ``hist_tile_fast.lib``
-     - against the tile's extracted timing by ``check-handoff-liberty``. The top's
-       flow and sign-off time the tiles with them
+     - against the tile's extracted timing by ``check-handoff-liberty``. The setup
+       and hold arcs carry the tile's derates, which ``write_timing_model`` leaves
+       out, and match to 0.0 ps at every corner in R18. Clock-to-output is off by more
+       than 10 ps or 1% at the largest loads of the tables at typical and fast
+       (typical 10 of 998 figures, worst -30.6 ps or 1.1% on read_data[9] at 1.17 pF; fast 29 of 1,000, worst -29.3 ps or 1.6% on read_data[17] at 1.18 pF; every miss at a load of 0.58 pF or more), a listed miss. The top's flow and sign-off time the
+       tiles with them
    * - ``hist_tile.v``
      - flat timing (``check-flat-timing``)
    * - ``hist_tile_power.v``
@@ -986,15 +993,10 @@ hand-off views, both sign-off reports and the own checks first, then run:
 .. code-block:: sh
 
    make clock-report
-   make doc-tables TILE_RUN=R16 TOP_RUN=R17
+   make doc-tables TILE_RUN=R18 TOP_RUN=R18
 
-with the names of the new runs. The tables on this page were written from runs R14
-and R15 with the idle power and scan flush outputs kept under their run names:
-
-.. code-block:: sh
-
-   make doc-tables INTEGRATION_IDLE_POWER=build/checks/idle_power_r15 \
-     INTEGRATION_SCAN_LOG=build/scan/top_r15/flush.log
+with the names of the new runs. The tables on this page were written so from the
+build folder of run R18 (``BUILD=...`` on the command line).
 
 ``clock-report`` runs nine OpenROAD sessions (the top in both modes and the tile in
 ``func``, at each corner, about 10 s each for the top and 30 s for the tile at 2

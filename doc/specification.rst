@@ -655,7 +655,7 @@ of the top's figure. Each level is derived as follows.
      - 58.2%
 
 The starting figures are measured by ``flow/checks/utilization.py --start`` on the
-floorplan databases of the signed-off runs R14 (tile) and R15 (top). The
+floorplan databases of run R18, as of runs R14 (tile) and R15 (top) before it. The
 tile stays 0.7 points under its target because its core height is rounded up to whole
 rows.
 

@@ -41,3 +41,12 @@ r16,2026-12-25,b33a908,hist_tile,eco (own),0.012,0,0.028,,0,,r16_eco_incremental
 r17,2026-12-25,f05b3a3,hist_tile,margins (own),0.151,0,0.037,,,,r17_one_setup.rst
 r17,2026-12-25,f05b3a3,moorhen_hist,global_route,,,,6,,,r17_one_setup.rst
 r17,2026-12-25,8557780,moorhen_hist,signoff --only timing,-2.025,-4.06,0.050,0,,,r17_one_setup.rst
+r18,2026-12-25,973fada,hist_tile,eco check (own),0.085,0,0.050,,,,r18_clean_signoff.rst
+r18,2026-12-25,973fada,hist_tile,signoff,0.092,0,0.051,0,0,328506,r18_clean_signoff.rst
+r18,2026-12-25,973fada,moorhen_hist,eco (own),0.079,0,0.052,,0,,r18_clean_signoff.rst
+r18,2026-12-25,973fada,moorhen_hist,signoff --record,0.080,0,0.061,0,0,211310,r18_clean_signoff.rst
+r18,2026-12-25,973fada,moorhen_hist,flat timing (own),0.079,0,0.054,,,,r18_clean_signoff.rst
+r18,2026-12-25,973fada,hist_tile,margins (own),0.085,0,0.043,,,,r18_clean_signoff.rst
+r18,2026-12-25,973fada,moorhen_hist,margins (own),-0.282,,0.050,,,,r18_clean_signoff.rst
+r19,2026-12-25,973fada,hist_tile,signoff --release,0.092,0,0.051,0,0,328506,r19_release.rst
+r19,2026-12-25,973fada,moorhen_hist,signoff --release,0.080,0,0.061,0,0,211310,r19_release.rst

@@ -10,113 +10,114 @@ two frame sets. The top (`moorhen_hist`) holds the input pipeline, the configura
 packet decoder, the broadcast to the tiles, the root clock gates and the read channel.
 It is implemented on IHP SG13G2 with OpenROAD-flow-scripts.
 
-![Routed top, moorhen_hist, with its four tiles as black boxes (run R15, commit f91268d)](doc/pictures/moorhen_hist_routed.png)
+![Routed top, moorhen_hist, with its four tiles as black boxes (run R18, commit 973fada)](doc/pictures/moorhen_hist_routed.png)
 
-**Both levels are signed off.** The sign-off command (`signoff`, version 1.6d) gives
-SIGNOFF PASS on the tile `hist_tile` (run R14) and on the top `moorhen_hist` (run
-R15), both on commit f91268d's flow. Their figures are in
-[runs/signoff.csv](runs/signoff.csv). Flat timing across the hierarchy passes, and the
-RC correlation and global route margins of the flow bring-up are met on the routed
-tile. One result is not measured on the top and one proof is undecided, as listed
-below and in [signoff/pending](signoff/pending).
+**Both levels are signed off from a clean checkout.** Run R18 (commit 973fada) built
+both levels from committed files with `make -k signoff` and ran the sign-off command
+(`signoff`, version 1.6d) on each. The tile gave SIGNOFF PASS. The top passed every
+check but `record`, because [runs/signoff.csv](runs/signoff.csv) still held the figures
+of the earlier top R15. Recording R18's figures (`signoff run ... --record`) then gave
+SIGNOFF PASS on both levels, and the release run R19 applied the release bars to the
+same databases (see Release 1.0 below). Three of the project's own results stand as
+listed misses: the margin and RC correlation results on the top, and the tile
+Liberty's clock-to-output at its largest table load (Open, and
+[signoff/pending](signoff/pending)).
 
 ## Targets and measured results
 
-Figures come from the runs named in the last column. Run records are in
-[runs/](runs/). "Tile sign-off" is the whole `signoff run signoff/hist_tile.toml` of run
-R14, and "top sign-off" the whole `signoff run signoff/moorhen_hist.toml` of run R15,
-both on commit f91268d's flow.
+Every figure comes from run R18 on commit 973fada unless the last column names
+another run. Run records are in [runs/](runs/). "Sign-off" is the whole `signoff run
+signoff/LEVEL.toml` of R18.
 
 | Target (block implementation specification) | Required | Measured | Source |
 |---|---|---|---|
-| Pixel clock, setup at slow 1.08 V 125 C with 5% OCV, 0.2 ns uncertainty | 7.272 ns, slack >= 0 | tile +0.094 ns; top +0.123 ns | tile sign-off; top sign-off |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | tile +0.023 ns; top +0.037 ns | tile sign-off; top sign-off |
-| Microcontroller clock, 50 MHz asynchronous, 0.6 ns uncertainty | slack >= 0 | met: every setup, hold and recovery item of the top passes | top sign-off |
-| Scan shift at 25 MHz | slack >= 0 | tile +26.11 ns setup; top +4.60 ns setup at slow, +0.037 ns hold at fast | tile sign-off; top sign-off |
-| Full scan, every chain shifts | all chains | 11 chains of the top flushed at 40 ns: tile chains 1,035 and 1,036 flops, top chains 918, 919 and 62 | `tests/scan/scan_flush.py` on the netlists of R14 and R15 |
-| Throughput, two pixels per clock without stalls | >= 275 Mpixel/s | 275.03 Mpixel/s (bench_mpixel_per_s) | top sign-off |
-| Input delays 2.6 ns (pixels, packets), 10 ns (read request), output 10 ns | as stated | constrained as stated and met | top sign-off |
-| Starting utilization | tile 52%, top 58% | tile 51.3%, top spine 58.2% | `flow/checks/utilization.py --start` on the floorplans of R14 and R15 |
-| Plain channels between tiles | <= 30 um | 29.82 um | R15 |
-| Outline | 2:1 | 3,067.20 x 1,530.90 um (2.003:1), fixed at RTL freeze | R15 |
-| Idle standard-cell power | <= 15% of full load | 6.85% (5.76 of 84.05 mW at typical, gate-level activity of the final netlists) | `flow/checks/idle_power.py` on R14 and R15 |
-| Flops behind clock gates | >= 90% | 97.2% (9,948 of 10,235) | `flow/checks/clock_gating.py` on the synthesized netlists, unchanged since RTL freeze |
-| Static IR drop per rail (2.0% tile, 1.0% top) | <= 3% | VDD 0.106% (tile 0.023%, top 0.083%), VSS 0.095% | `flow/checks/ir_share.py` on both sign-off reports |
-| TopMetal2 spacing of wide lines | 5 um | no wide pair runs side by side | `flow/checks/tm2_spacing.py` on R15 |
-| RC correlation with OpenRCX on the routed tile | 5% capacitance, 10% delay | -0.31% capacitance, -4.95% worst delay of 200 paths (the kit's values gave +17.16% and +13.41%) | `make check-rc-correlation` on R14, [doc/correlation.rst](doc/correlation.rst) |
-| No endpoint that meets its margin after global route fails after extraction | met | tile met (0 of 5,164 setup and 7,291 hold endpoints); not measured on the top, which missed in R10b with the set-up's margin | `make check-margins` on R14; R10 |
-| Flat timing across the hierarchy | slack >= 0 between registers | setup +0.091 ns at slow, hold +0.022 ns at fast | `make check-flat-timing` on R14 and R15, [doc/flat_timing.rst](doc/flat_timing.rst) |
-| Planned size | tile about 16,000, top about 9,000 cells | tile 15,519, top 4,144 cells | synthesis |
+| Pixel clock 137.5 MHz, setup at slow 1.08 V 125 C with OCV, 0.2 ns uncertainty | slack >= 0 | tile +0.092 ns; top +0.080 ns | sign-off of each level |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | tile +0.051 ns; top +0.061 ns | sign-off of each level |
+| Microcontroller clock 50 MHz asynchronous, 0.6 ns setup and 50 ps hold uncertainty | slack >= 0 | met: every setup, hold and recovery item of the top passes | top sign-off |
+| Scan shift 25 MHz | slack >= 0 | met in shift mode at both levels; flat shift setup +5.19 ns at slow, hold +0.054 ns at fast | sign-off; `make check-flat-timing` |
+| Full scan, every chain shifts | all chains | tile chains of 1,035 and 1,036 flops, top chains of 918, 919 and 62, all flushed at 40 ns | `make check-scan-tile check-scan-top` |
+| Input delay 2.6 ns (pixels, packets), 10 ns (read request); output delay 10 ns | as stated | constrained as stated and met | top sign-off |
+| Starting utilization | tile 52%, top 58% | tile 51.3%, top spine 58.2% | `flow/checks/utilization.py --start` |
+| Plain channels between tiles | <= 30 um | 29.82 um | floorplan |
+| Outline, 2:1, fixed at RTL freeze | top 3,067.20 x 1,530.90 um, tile 1,425.60 x 669.06 um | as stated: 4,695,576.5 and 953,811.9 um2 against the locked goals of 4,695,577 and 953,812 um2 | sign-off `goals` |
+| Idle standard-cell power (clock running, no valid pixels) | <= 15% of full load | 7.02% (5.92 of 84.42 mW, typical corner, gate-level activity of the final netlists) | `flow/checks/idle_power.py` |
+| Flops behind clock gates | >= 90% | 97.2% (9,948 of 10,235) | `flow/checks/clock_gating.py` |
+| Static IR drop per rail (split 2.0% tile, 1.0% top) | <= 3% | VDD 0.088% (tile 0.025%, top 0.062%), VSS 0.079% | `flow/checks/ir_share.py` on both sign-off reports |
+| Throughput, two pixels per clock without stalls | >= 275 Mpixel/s | 275.03 Mpixel/s | bench, sign-off |
+| RC used before extraction against OpenRCX, routed tile | 5% total capacitance, 10% delay on each of the 200 worst paths | -0.03% capacitance, worst path -5.36% | `make check-rc-correlation-tile`, [doc/correlation.rst](doc/correlation.rst) |
+| No endpoint that meets its margin after global routing fails after routing and extraction | met | tile met in func and shift; top missed by one endpoint (`cfg_data[10]`, +0.291 to -0.282 ns), which the timing ECO repaired | `make check-margins` |
+| Technology set-up generated from the installed kit at build time, only removing or tightening | generated | generated by `make kit` (flow/kit/make_setup.py). Its don't-use list, cell lists and margins only remove or tighten. Its layer RC replaces the kit's with values measured against OpenRCX, which is neither ([doc/flow.rst](doc/flow.rst)) | R18 |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.079 ns at slow, hold +0.054 ns at fast | `make check-flat-timing` |
+| Planned size | tile about 16,000, top about 9,000 cells | tile 15,519, top 4,144 cells (synthesis) | sign-off `size` |
 
 ## Status
 
 Closed:
 
-- Specification, interface, integration notes and review table (doc/). RTL freeze is
-  declared at commit 540464f with both outlines (doc/specification.rst, Floorplan). No
-  run called for an RTL change.
+- Specification, interface, integration notes, flow guide and review table (doc/). RTL
+  freeze is declared at commit 540464f with both outlines (doc/specification.rst,
+  Floorplan), and the floorplan scripts take the frozen outlines and fail when the
+  cells pass the placement density.
 - Reference model with generated cases, and the self-checking top-level bench: 11 runs,
-  passing on the RTL and on the synthesized and final netlists of both levels. Line
-  coverage 100% at both levels, branch coverage 98.2% (tile) and 98.1% (top), mutants
-  93.3% and 90% in control logic (tile), 96.7% and 75% (top).
-- Both levels through GDS with SIGNOFF PASS, DRC and LVS clean, with no router
-  violation.
-- The technology set-up with a layer RC fitted to OpenRCX on the routed tile, which
-  meets both results of the flow bring-up on the tile built with it.
-- Full scan at both levels, stitched by location, and the scan flush of every chain of
-  the tile and of the top (`make check-scan-tile`, `make check-scan-top`).
-- The constraints set no slew limit on clock paths, so the project has no clock slew
-  check of its own. Sign-off's clocks check holds clock-pin slew at typical to 150 ps
-  (top 55.6 ps, R15).
-- Hand-off views of both levels (GDS, LEF, Liberty and SPEF per corner, netlists, SDC
-  per mode) from `make handoff`, and flat timing of both levels in one session
-  (`make check-flat-timing`).
-- The own checks of utilization, clock gating, idle power, TopMetal2 spacing, IR share,
-  scan flush, flat timing, RC correlation and margins, each seen to fail once on a bad
-  input. CI (`make ci`) covers the function checks, coverage, proofs and the tile's
-  early flow.
+  passing on the RTL and on the synthesized and final netlists of both levels.
+- Proofs: the read sum by k-induction, and the bank update's counts unbounded by
+  k-induction (smtbmc with yices) with strengthening assertions, which four broken
+  forwarding copies fail (`make proofs proofs-broken`).
+- Both levels through GDS from a clean checkout (R18), DRC and LVS clean, with no router
+  violation, through one technology set-up: the same generated margins and a layer RC
+  measured against OpenRCX, the top with its own measured table that may only raise
+  the set-up's values.
+- The timing ECO stage is on for both levels and routes again only the nets of changed
+  or moved cells. In R18 the tile met timing and passed through unchanged; the top
+  needed two rounds (8 and 17 of 8,853 nets routed again, no router violation) to go
+  from -0.282 to +0.079 ns in the ECO's own check (runs/r16_eco_incremental.rst,
+  runs/r18_clean_signoff.rst).
+- The tile's abstract carries each pin's antenna gate and diffusion areas, so sign-off's
+  antenna check at the top judges the nets across the tile edge.
+- Hand-off views of both levels from `make handoff`: GDS, LEF, Liberty at slow, typical
+  and fast, netlists, SPEF per corner and SDC per mode ([doc/integration.rst](doc/integration.rst)).
+  The top's LEF matches its GDS pins (`make check-handoff-lef`).
+- Own checks of utilization, clock gating, idle power, TopMetal2 spacing, IR share, scan
+  flush, flat timing, RC correlation, margins and the hand-off views, each run on its
+  bad input by `make own-checks-broken`.
 
-Open:
+Open (each in [signoff/pending](signoff/pending) with its figure):
 
-- The global route margin result is measured on the tile only. On the top, the set-up's
-  0.10 ns margin at global route did not hold (R10b: +0.13 ns there, -0.255 ns at
-  sign-off), and with the tile's fitted layer RC the top lost 0.94 ns between global
-  route and sign-off (R14). The top therefore keeps the kit's layer RC and repairs with
-  its own margins, 0.5 ns after the tree and 0.45 ns at global route.
-- Flat timing judges paths between registers and macros. Port paths are listed apart
-  and left to the top's sign-off, because the flat session's port budgets count from a
-  mean clock arrival that takes in the tiles' registers. On R15 the worst of them is a
-  hold of +0.011 ns at fast.
-- The timing ECO stage (`flow/scripts/eco_timing.tcl`) is off: its detailed route
-  routed every net of the top again over the existing wires (runs/r10).
-- The unbounded proof of the bank update (abc pdr) is undecided after 30 minutes.
-- The tile's abstract carries no antenna areas, so sign-off's antenna check doesn't
-  see the nets across the tile edge. A diode stands beside each tile input and each
-  gate that a tile drives. The kit's antenna deck, made stricter so that a diode joined
-  only through a higher metal does not count, found no violation in R15's GDS. It was
-  run by hand (about 8 minutes) and is no make target, so it is not repeated.
-- The locked planned sizes (cells = 32,000 for the tile and 18,000 for the top) are
-  twice the specification's 16,000 and 9,000 cells. The sign-off size check therefore
-  allows three times the specification's size. The measured counts are within the
-  specification's figures.
+- The global route margin result is missed on the top by one endpoint in run R18. The
+  packet decoder's commit paths lose up to 0.73 ns from the estimate to the extracted
+  layout, and `cfg_data[10]` went from +0.291 ns to -0.282 ns. A larger setup margin
+  at global routing for the top has not been run.
+- The top's RC correlation, which the specification asks for on the tile only, is
+  reported: -2.09% in total capacitance, but 26 of its 200 worst paths are more than
+  10% off (worst +15.02%, estimated high), so `make check-rc-correlation-top` fails.
+- The tile's Liberty views match the tile's own extracted timing in every setup and
+  hold figure, but their clock-to-output at the largest loads of the tables (0.58 pF
+  and more) is up to 1.1% short at typical and 1.6% at fast against a tolerance of
+  10 ps or 1% (`make check-handoff-liberty`: 10 and 29 figures). The top loads no
+  tile output with more than a few tens of fF.
+
+Note on the limits: the locked planned size of the tile (cells = 32,000) is twice the
+specification's "about 16,000", so the sign-off size check allows three times the
+specification's figure. The top's (8,200) is twice its synthesized 4,100 cells.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage, mutants, model self-test, unit tests, bounded proofs, four-state reset check, the tile through placement with its floorplan, scan and supply checks, early sign-off of both levels, clock gating coverage |
+| `make ci` | The test command: lock, design, bench, coverage, mutants, model self-test, unit tests, proofs and their broken copies, four-state reset check, the tile through placement with its floorplan, scan and supply checks, early sign-off of both levels, clock gating coverage |
 | `make place-tile`, `make place-top` | One level through placement (stages: `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `final-`) |
-| `make all` | Every level to GDS from committed files |
+| `make all` | Every level to GDS from committed files, timing ECO included |
 | `make handoff` | The hand-off views of both levels in `build/handoff/` |
-| `make -k signoff` | `make all`, then the sign-off command on the tile (`signoff-tile`) and the top (`signoff-top`), and the own checks (`own-checks`): utilization, TopMetal2 spacing, idle power, IR share, clock gating, scan flush of both levels, RC correlation, margins, flat timing, every proof and the four-state check |
+| `make -k signoff` | `make all`, then the sign-off command on the tile (`signoff-tile`) and the top (`signoff-top`), and every own check with its bad input (`own-checks`) |
 
 Every stage rebuilds when the content of its inputs changes. `build/` may be a link to
-a cache folder. The flow runs with 8 threads (`NUM_CORES`).
+a cache folder. The flow runs with 8 threads (`NUM_CORES`). R18's `make -k signoff`
+took about 1 h 40 min on this machine.
 
 Tools the project needs: the `signoff` command (sign-off 1.6d, the project's
 sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, the
 IHP SG13G2 kit in `$PDK_ROOT`, Yosys with `read_slang`, Verilator, Icarus Verilog,
-SymbiYosys with z3, KLayout and Python 3.
+SymbiYosys with z3 and yices, KLayout and Python 3.
 
 ## Documents
 
@@ -124,9 +125,21 @@ SymbiYosys with z3, KLayout and Python 3.
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | The plan: units, pipeline, memories, clocks, floorplan, power, budgets |
 | [doc/interface.rst](doc/interface.rst) | Ports, registers, packets, frame and reset rules, enough to verify from |
-| [doc/integration.rst](doc/integration.rst) | Notes for chip integration |
+| [doc/integration.rst](doc/integration.rst) | What chip integration needs: outline, pins, clocks, resets, budgets, scan, power, views |
+| [doc/flow.rst](doc/flow.rst) | The flow as the next block takes it: set-up, level settings, own checks, run times |
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and the tests that cover them |
-| [doc/correlation.rst](doc/correlation.rst) | RC correlation and global route margins of the flow bring-up |
+| [doc/correlation.rst](doc/correlation.rst) | Layer RC measurement, RC correlation and global route margins of both levels |
 | [doc/flat_timing.rst](doc/flat_timing.rst) | Flat timing across the hierarchy |
 | [runs/](runs/) | The run table and the records of runs that decided something |
 | [signoff/pending](signoff/pending) | Every open miss with its figure |
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section, whose build files are those of
+commit 973fada (later commits change only documents, records and the label of the layer RC file in
+the correlation check's report). Its layouts come from run R18, `make -k signoff`
+from a clean checkout of commit 973fada, and its figures were recorded in
+[runs/signoff.csv](runs/signoff.csv) by `signoff run --record` on the same databases.
+Run R19 applied the release bars (`signoff run signoff/LEVEL.toml --release`) to them:
+SIGNOFF PASS on `hist_tile` (29 passed) and SIGNOFF PASS on `moorhen_hist` (30 passed), as printed. The records are runs/r18_clean_signoff.rst and
+runs/r19_release.rst.
