@@ -447,7 +447,9 @@ own checks are not included.
 
 In the same run the timing ECO took 10 s on the tile, which met timing at its first
 check, and 4 min on the top, which took two rounds. The tile's views took about
-1 min, sign-off about 8 min on each level, and the own checks about 45 min.
+1 min, sign-off about 8 min on each level, and the own checks 78 min, of which
+``check-handoff-liberty`` and its bad input take about an hour. The whole
+``make -k signoff`` took 124 min at 8 threads.
 
 Taking a new block through
 --------------------------

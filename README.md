@@ -79,7 +79,9 @@ Closed:
   The top's LEF matches its GDS pins (`make check-handoff-lef`).
 - Own checks of utilization, clock gating, idle power, TopMetal2 spacing, IR share, scan
   flush, flat timing, RC correlation, margins and the hand-off views, each run on its
-  bad input by `make own-checks-broken`.
+  bad input by `make own-checks-broken`. In R18 the margin check's doctored setup
+  endpoint was stale for the 0.20 ns margin and did not fail; it was fixed in
+  commit ce7dfc2 and fails as it must on R18's build folder.
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 
@@ -112,7 +114,7 @@ specification's figure. The top's (8,200) is twice its synthesized 4,100 cells.
 
 Every stage rebuilds when the content of its inputs changes. `build/` may be a link to
 a cache folder. The flow runs with 8 threads (`NUM_CORES`). R18's `make -k signoff`
-took about 1 h 40 min on this machine.
+took 124 min on this machine.
 
 Tools the project needs: the `signoff` command (sign-off 1.6d, the project's
 sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, the
@@ -136,8 +138,8 @@ SymbiYosys with z3 and yices, KLayout and Python 3.
 ## Release 1.0
 
 Release 1.0 is the commit that adds this section, whose build files are those of
-commit 973fada (later commits change only documents, records and the label of the layer RC file in
-the correlation check's report). Its layouts come from run R18, `make -k signoff`
+commit 973fada (later commits change only documents, records, the doctored input of one check and
+the label of the layer RC file in the correlation check's report). Its layouts come from run R18, `make -k signoff`
 from a clean checkout of commit 973fada, and its figures were recorded in
 [runs/signoff.csv](runs/signoff.csv) by `signoff run --record` on the same databases.
 Run R19 applied the release bars (`signoff run signoff/LEVEL.toml --release`) to them:
