@@ -347,9 +347,9 @@ packet decoder's commit paths to ``cfg_data`` and ``config_active`` lose 0.5 to
 19 cells with two fanout trees) and their cells sit on both sides of a strap row of
 the spine where upright tracks are scarce, so detailed routing detours them. The
 timing ECO then repaired ``cfg_data[10]`` (two rounds, 8 and 17 nets routed again),
-and the top signs off at +0.080 ns. A larger setup margin at global routing for the
-top alone is the setting that the measured -0.727 ns calls for, and it has not been
-run.
+and the top signs off at +0.080 ns. A trial with a setup margin of 0.75 ns at global routing for the top alone (run
+R20) met the margin result in both modes, with a worst move of -0.627 ns, and needed
+no ECO. It is not yet in the committed flow.
 
 The setup margin after global routing is 0.20 ns. It covers what single endpoints lose
 in detailed routing on the tile (up to 0.33 ns, on endpoints that started with more

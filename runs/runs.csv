@@ -50,3 +50,5 @@ r18,2026-12-25,973fada,hist_tile,margins (own),0.085,0,0.043,,,,r18_clean_signof
 r18,2026-12-25,973fada,moorhen_hist,margins (own),-0.282,,0.050,,,,r18_clean_signoff.rst
 r19,2026-12-25,973fada,hist_tile,signoff --release,0.092,0,0.051,0,0,328506,r19_release.rst
 r19,2026-12-25,973fada,moorhen_hist,signoff --release,0.080,0,0.061,0,0,211310,r19_release.rst
+r20,2026-12-25,3d3b858,moorhen_hist,margins (own),0.619,0,,,,,r20_top_margin.rst
+r20,2026-12-25,3d3b858,moorhen_hist,signoff --only timing,0.361,0,0.062,,,,r20_top_margin.rst

@@ -87,8 +87,10 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
 
 - The global route margin result is missed on the top by one endpoint in run R18. The
   packet decoder's commit paths lose up to 0.73 ns from the estimate to the extracted
-  layout, and `cfg_data[10]` went from +0.291 ns to -0.282 ns. A larger setup margin
-  at global routing for the top has not been run.
+  layout, and `cfg_data[10]` went from +0.291 ns to -0.282 ns. A trial with 0.75 ns at
+  global routing for the top alone (R20, runs/r20_top_margin.rst) met the margin
+  result and needed no ECO, but that setting is not yet in the committed flow or in
+  a clean-checkout run.
 - The top's RC correlation, which the specification asks for on the tile only, is
   reported: -2.09% in total capacitance, but 26 of its 200 worst paths are more than
   10% off (worst +15.02%, estimated high), so `make check-rc-correlation-top` fails.
