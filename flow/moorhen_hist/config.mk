@@ -65,6 +65,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/tile_antennas.tcl
 # Each value is at least the set-up's, which the set-up checks.
 export LAYER_PARASITICS_FILE = $(BUILD_DIR)/kit/layer_rc_moorhen_hist.tcl
 
+# Setup margin at global routing, a tightening of the set-up's 0.20 ns for
+# the top alone. The packet decoder's commit paths lose up to 0.727 ns from
+# the global route estimate to the extraction, where their one-fanout nets
+# detour around a strap row of the spine, and with 0.20 ns cfg_data[10] met
+# the margin and failed after extraction (+0.291 to -0.282 ns, run R18).
+# With 0.75 ns no endpoint did, and the ECO had nothing to repair (run R20).
+export SETUP_MARGIN_GRT = 0.75
+
 # Repair buffers. Fanout buffers of the packet decoder's commit logic on
 # the spine were sg13g2_buf_1 driving 47 to 81 fF at 0.36 to 0.43 ns each,
 # and those paths lost most between the estimate and sign-off (run R10).
