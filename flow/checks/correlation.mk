@@ -62,7 +62,8 @@ define $(1)_compare
 $(PYTHON) $(CORRELATION_SCRIPTS)/rc_correlation.py --database $(call results,$(1))/6_final.odb \
   --extracted-spef $$($(1)_CORRELATION)/extracted_slow.spef --extracted-paths $$($(1)_CORRELATION)/extracted_paths.tsv \
   --estimated-spef $$(2) --estimated-paths $$(1)/estimated_paths.tsv \
-  --layer-rc $$($(1)_CORRELATION_LAYER_RC) --rules $(CORRELATION_RULES) --out $$(1)
+  --layer-rc $$($(1)_CORRELATION_LAYER_RC) --rules $(CORRELATION_RULES) --out $$(1) \
+  --routed-lengths $$($(1)_CORRELATION)/routed_lengths.csv --estimate-lengths $(call results,$(1))/5_1_grt_lengths.tsv
 endef
 
 $$($(1)_CORRELATION)/estimated_paths.tsv: $$($(1)_CORRELATION)/extracted_paths.tsv $(BUILD)/$(1)/final.odb

@@ -37,12 +37,16 @@ def net_name(name):
 
 
 def read_spef(path):
+    """Total and coupling capacitance of each net in pF."""
     if not os.path.isfile(path):
         cannot_run(f"no SPEF {path}")
     names = {}
     totals = {}
+    coupling = {}
     scale = None
     in_map = False
+    section = None
+    net = None
     with open(path) as handle:
         for line in handle:
             if line.startswith("*C_UNIT"):
@@ -59,12 +63,84 @@ def read_spef(path):
                 fields = line.split()
                 if len(fields) != 3:
                     cannot_run(f"unread net line in {path}: {line.strip()}")
-                totals[net_name(names.get(fields[1], fields[1]))] = float(fields[2])
+                net = net_name(names.get(fields[1], fields[1]))
+                totals[net] = float(fields[2])
+                coupling[net] = 0.0
+                section = None
+            elif line.startswith("*CAP"):
+                section = "cap"
+            elif line.startswith("*RES") or line.startswith("*CONN") or line.startswith("*END"):
+                section = None
+            elif section == "cap":
+                fields = line.split()
+                if len(fields) == 4:
+                    coupling[net] += float(fields[3])
+                elif len(fields) != 3:
+                    cannot_run(f"unread capacitance line in {path}: {line.strip()}")
     if scale is None:
         cannot_run(f"no capacitance unit in {path}")
     if not totals:
         cannot_run(f"no net in {path}")
-    return {name: value * scale for name, value in totals.items()}
+    return ({name: value * scale for name, value in totals.items()},
+            {name: value * scale for name, value in coupling.items()})
+
+
+def read_routed_lengths(path):
+    """Routed length of each net in um, from report_wire_length -detailed_route."""
+    if not os.path.isfile(path):
+        cannot_run(f"no routed lengths {path}")
+    lengths = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0] == "tool":
+                continue
+            if fields[0] != "drt:" or len(fields) < 3:
+                cannot_run(f"unread routed length line in {path}: {line.strip()}")
+            lengths[net_name(fields[1])] = float(fields[2])
+    if not lengths:
+        cannot_run(f"no net in {path}")
+    return lengths
+
+
+def read_estimate_lengths(path):
+    """Estimated length of each net in um, summed over its layers."""
+    if not os.path.isfile(path):
+        cannot_run(f"no estimated lengths {path}")
+    lengths = {}
+    with open(path) as handle:
+        header = handle.readline().split("\t")
+        if header[:2] != ["net", "pins"]:
+            cannot_run(f"unexpected columns in {path}")
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                cannot_run(f"unread estimated length line in {path}: {line.strip()}")
+            lengths[net_name(fields[0])] = sum(float(value) for value in fields[2:])
+    return lengths
+
+
+def length_bins(extracted, coupling, estimated, routed, planned):
+    """Spread of the per-net ratio by routed length, with length and coupling figures."""
+    lines = ["", "Larger nets by routed length: estimate against OpenRCX in capacitance, routed against "
+             "estimated length, and the coupling share of OpenRCX's capacitance (medians unless named).",
+             f"{'routed length (um)':<20}{'nets':>6}{'C ratio p10':>12}{'C ratio':>9}{'length ratio':>14}"
+             f"{'coupling':>10}"]
+    bounds = [0.0, 100.0, 200.0, 300.0, 500.0, float("inf")]
+    for low, high in zip(bounds, bounds[1:]):
+        names = [name for name in extracted if extracted[name] * 1e3 >= SPREAD_MIN_FF
+                 and name in routed and low <= routed[name] < high]
+        if len(names) < 10:
+            continue
+        ratios = sorted(estimated[name] / extracted[name] for name in names)
+        length_ratios = [routed[name] / planned[name] for name in names if planned.get(name, 0.0) > 0.0]
+        shares = [coupling[name] / extracted[name] for name in names]
+        label = f"{low:.0f} to {high:.0f}" if high != float("inf") else f"{low:.0f} and more"
+        lines.append(f"{label:<20}{len(names):>6}{statistics.quantiles(ratios, n=10)[0]:>12.3f}"
+                     f"{statistics.median(ratios):>9.3f}"
+                     f"{statistics.median(length_ratios) if length_ratios else float('nan'):>14.3f}"
+                     f"{statistics.median(shares):>10.2f}")
+    return lines
 
 
 def read_paths(path):
@@ -103,6 +179,8 @@ def main():
     parser.add_argument("--rules", required=True, help="OpenRCX rules of the extraction")
     parser.add_argument("--flow-config", nargs="*", default=[], help="flow settings that may name another one")
     parser.add_argument("--database", required=True)
+    parser.add_argument("--routed-lengths", help="report_wire_length of the routed nets")
+    parser.add_argument("--estimate-lengths", help="the global route stage's lengths by layer")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -114,8 +192,8 @@ def main():
 
     # Compare total net capacitance over the same nets
     say(f"reading {args.extracted_spef} and {args.estimated_spef}")
-    extracted = read_spef(args.extracted_spef)
-    estimated = read_spef(args.estimated_spef)
+    extracted, coupling = read_spef(args.extracted_spef)
+    estimated, _ = read_spef(args.estimated_spef)
     missing = sorted(set(extracted) ^ set(estimated))
     if missing:
         cannot_run(f"{len(missing)} nets are in one SPEF only, such as {', '.join(missing[:3])}")
@@ -188,6 +266,9 @@ def main():
         f"Per-net ratio of estimate to OpenRCX over {len(ratios)} nets of {SPREAD_MIN_FF:g} fF or more: "
         f"{deciles[0]:.3f} (10th percentile), {statistics.median(ratios):.3f} (median), {deciles[-1]:.3f} (90th).",
     ]
+    if args.routed_lengths and args.estimate_lengths:
+        lines += length_bins(extracted, coupling, estimated, read_routed_lengths(args.routed_lengths),
+                             read_estimate_lengths(args.estimate_lengths))
     table = os.path.join(args.out, "rc_correlation.txt")
     with open(table, "w") as handle:
         handle.write("\n".join(lines) + "\n")
