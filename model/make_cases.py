@@ -640,6 +640,21 @@ def reset_read_sweep(script, addresses, steps, step_ps, offset_ps, trigger, leng
         setup_after_reset(script)
 
 
+def reset_event_sweep(script, rng, pixel_side, steps, step_ps, offset_ps):
+    """A reset at each step of the frame event handshake after a close, then a
+    frame whose interrupt must arrive."""
+    for index in range(steps):
+        script.frame(random_lines(rng, 1, 24))
+        if pixel_side:
+            script.pix_reset(200, AT_ONCE, offset_ps + index * step_ps)
+            script.check_status()
+        else:
+            script.mcu_reset(200, AT_ONCE, offset_ps + index * step_ps)
+            script.check_status(irq=IRQ_LOW)
+        script.frame(random_lines(rng, 1, 24))
+        script.check_status()
+
+
 def resets_pix():
     rng = random.Random(17)
     script = Script("resets_pix")
@@ -683,6 +698,11 @@ def resets_pix():
     # which a request is taken.
     reset_read_sweep(script, (known_bin, model.ADDR_PACKETS), 6, 700, 900,
                      BEFORE_ACCEPT_EDGE)
+
+    # The event level rises 19 cycles after the close and the handshake
+    # returns about 210 ns later, so the steps run from 110 ns to 357 ns.
+    script.note("R3 pix_rst_n at each cycle of the frame event")
+    reset_event_sweep(script, rng, True, 35, PIX_PERIOD_PS, 110000)
     return script
 
 
@@ -734,6 +754,12 @@ def resets_mcu():
     script.mcu_reset(200)
     script.check_status(irq=IRQ_LOW)
     script.frame(random_lines(rng, 1, 30))
+    script.check_frame(full=0x1)
+
+    # Steps of 6.9 ns walk the reset over every phase of both clocks, from
+    # the close to after the handshake has returned.
+    script.note("R3 mcu_rst_n at each cycle of the frame event")
+    reset_event_sweep(script, rng, False, 61, 6900, 0)
     script.check_frame(full=0x1)
     return script
 

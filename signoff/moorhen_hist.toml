@@ -98,3 +98,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones and are stitched after placement, so the functional netlist is compared with scan_en at 0"
+
+# Root clock gate checks, with a probe bound into every gate cell. They run
+# as a bench of their own because the probe triples a run's time.
+[[extra_bench]]
+top = "moorhen_hist_tb"
+files = ["tb/moorhen_hist_tb.sv", "tests/root_gate_probe.sv"]
+plusargs = ["+test=idle +seed=2 +root_gates", "+test=packets +seed=5 +root_gates",
+            "+test=resets_both +seed=9 +root_gates"]

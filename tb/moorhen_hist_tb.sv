@@ -119,6 +119,7 @@ module moorhen_hist_tb;
   real mcu_period = 20.0;
   real mcu_phase = 0.0;
   real watchdog_us = 20000.0;
+  bit follow_gates = 1'b0;
 
   // Script and expected frames
   logic [127:0] script_words [0:ScriptWords-1];
@@ -384,6 +385,7 @@ module moorhen_hist_tb;
     end
     if ($value$plusargs("seed=%d", seed)) begin
     end
+    follow_gates = $test$plusargs("root_gates");
     if ($value$plusargs("period_ns=%s", text)) begin
       pix_period = text.atoreal();
     end
@@ -678,6 +680,81 @@ module moorhen_hist_tb;
     irq_previous = mcu_irq === 1'b1 && mcu_rst_n;
     ready_previous = ready === 1'b1 && mcu_rst_n;
   end
+
+  // Root clock gates
+  // Idle tiles must be stopped at their root gate (Clock gating in the
+  // specification), which no port of the block shows. The probe in
+  // tests/root_gate_probe.sv reaches inside dut and reports every edge of the
+  // four root gates to root_gate_edge. It is bound only in the runs with
+  // +root_gates, because a probe on every gate cell triples the run time.
+  localparam int StreamQuietCycles = 400;
+  localparam int ReadQuietCycles = 40;
+  localparam int WakeEdges = 4;
+
+  realtime stream_activity_time = 0.0;
+  realtime read_activity_time [0:3] = '{default: 0.0};
+  realtime wake_time [0:3] = '{default: 0.0};
+  bit wake_pending [0:3] = '{default: 1'b0};
+  bit gate_reported [0:3] = '{default: 1'b0};
+  bit gate_found [0:3] = '{default: 1'b0};
+  int idle_edges [0:3] = '{default: 0};
+  longint idle_cycles [0:3] = '{default: 0};
+  int wakes_checked = 0;
+
+  // A tile is idle once the stream and its reads have been quiet long enough.
+  // A close keeps a tile busy for its drain, swap and clear (about 285 cycles
+  // from the pins), and a copy slot can follow the last pair by 272 cycles,
+  // so 400 quiet cycles leave every tile with nothing in flight.
+  function automatic bit tile_idle(int tile);
+    return started && pix_rst_n && !pix_in_reset && mcu_rst_n
+           && $realtime - stream_activity_time > StreamQuietCycles * pix_period
+           && $realtime - read_activity_time[tile] > ReadQuietCycles * pix_period;
+  endfunction
+
+  // Mark activity and arm the wake-up check at the sampling edge
+  // A frame's first pair sampled at edge c is in S2 at c + 2, sets the gate's
+  // enable flop at c + 3, and the tile clock runs from edge c + 4.
+  always @(posedge pix_clk) begin
+    for (int t = 0; t < 4; t++) begin
+      if (wake_pending[t] && $realtime > wake_time[t] + pix_period / 2.0) begin
+        fail($sformatf("tile %0d clock did not start %0d edges after a first pair", t,
+                       WakeEdges));
+        wake_pending[t] = 1'b0;
+      end
+      if (follow_gates && pix_valid && pix_sof && tile_idle(t)) begin
+        wake_time[t] = $realtime + WakeEdges * pix_period;
+        wake_pending[t] = 1'b1;
+      end
+      if (tile_idle(t)) begin
+        idle_cycles[t]++;
+      end
+      if (!mcu_rst_n || (outstanding && !accept_addr[10] && int'(accept_addr[9:8]) == t)) begin
+        read_activity_time[t] = $realtime;
+      end
+    end
+    if (!started || !pix_rst_n || pix_in_reset || pix_valid || pkt_valid) begin
+      stream_activity_time = $realtime;
+      gate_reported = '{default: 1'b0};
+    end
+  end
+
+  // Check an edge of a tile clock against the idle state
+  function automatic void root_gate_edge(int tile);
+    if (wake_pending[tile]) begin
+      if ($realtime < wake_time[tile] - pix_period / 2.0) begin
+        fail($sformatf("tile %0d clock started %0.0f edges after a first pair, expected %0d",
+                       tile, WakeEdges - (wake_time[tile] - $realtime) / pix_period, WakeEdges));
+      end
+      wake_pending[tile] = 1'b0;
+      wakes_checked++;
+    end else if (tile_idle(tile)) begin
+      idle_edges[tile]++;
+      if (!gate_reported[tile]) begin
+        fail($sformatf("tile %0d clock runs with nothing in flight", tile));
+        gate_reported[tile] = 1'b1;
+      end
+    end
+  endfunction
 
   // Response ready, with optional backpressure
   always @(negedge mcu_clk) begin
@@ -1275,6 +1352,17 @@ module moorhen_hist_tb;
     end
     $display("%0d resets, %0d requests taken at the first edge with mcu_req_ready high after one",
              resets_seen + mcu_resets, first_ready_accepts);
+    if (follow_gates) begin
+      for (int t = 0; t < 4; t++) begin
+        if (!gate_found[t]) begin
+          fail($sformatf("no root clock gate found for tile %0d", t));
+        end
+      end
+      $display("tiles idle for %0d, %0d, %0d and %0d cycles, with %0d, %0d, %0d and %0d clock edges",
+               idle_cycles[0], idle_cycles[1], idle_cycles[2], idle_cycles[3], idle_edges[0],
+               idle_edges[1], idle_edges[2], idle_edges[3]);
+      $display("%0d tile wake-ups checked", wakes_checked);
+    end
     $display("%0d reads, %0d pixel cycles, %0d errors", reads_done, pix_cycles, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
