@@ -52,3 +52,4 @@ r19,2026-12-25,973fada,hist_tile,signoff --release,0.092,0,0.051,0,0,328506,r19_
 r19,2026-12-25,973fada,moorhen_hist,signoff --release,0.080,0,0.061,0,0,211310,r19_release.rst
 r20,2026-12-25,3d3b858,moorhen_hist,margins (own),0.619,0,,,,,r20_top_margin.rst
 r20,2026-12-25,3d3b858,moorhen_hist,signoff --only timing,0.361,0,0.062,,,,r20_top_margin.rst
+r21m,2026-12-25,8df93ac,moorhen_hist,signoff --only bench and mutants,,,,,,,r21_mutants.rst
