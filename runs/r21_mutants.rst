@@ -30,9 +30,8 @@ New tests
 
 Root gate check. A probe (``tests/root_gate_probe.sv``) is bound into every gate cell
 and reports the rising edges of the four root gates, which it finds by instance name
-(``g_tile[N]`` and ``u_root_gate``). These names are the same in the RTL, the flattened
-mutant netlist and the synthesized and final netlists. The testbench then checks two
-things:
+(``g_tile[N]`` and ``u_root_gate``), the same in the RTL and the flattened mutant
+netlist. The testbench then checks two things:
 
 - A tile clock gives no edge once the stream has been quiet for 400 cycles and the
   tile's bin reads for 40. A close keeps a tile busy for about 285 cycles from the pins
@@ -111,8 +110,14 @@ Not checked
 -----------
 
 Besides bench and mutants, coverage was run with the new benches (``PASS coverage 3 of
-3 items passed``, lines 100.0% and branches 98.1% by the main bench alone).
-Gate-level simulation was not run. The probe should find the root gates in both
-netlists, whose instance names were read from run R18 but not simulated. An extra
-bench does not count at a release, so at ``--release`` the four clock gating mutants
-count as survivors again (29 of 30 and 15 of 20, both above the bars).
+3 items passed``, lines 100.0% and branches 98.1% by the main bench alone), and
+gate-level simulation of the main bench, new sweeps included, on the synthesized and
+final netlists of run R18 (``PASS gatesim 22 of 22 items passed``). The sign-off
+command runs only the main bench at gate level. Its gate-level build inlines every
+cell into plain logic, so the probe finds no gate cell there. Run by hand on those two
+builds, the three root gate runs fail with ``no root clock gate found for tile 0`` to
+3, as a check that can't run must. The root gate check is therefore made on the RTL
+and on the mutant netlist only.
+
+An extra bench does not count at a release, so at ``--release`` the four clock gating
+mutants count as survivors again (29 of 30 and 15 of 20, both above the bars).

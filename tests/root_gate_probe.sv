@@ -1,7 +1,8 @@
 // Root clock gate probe
 // Bind a probe into every gate cell. Only the four root gates report, found by
-// their instance names (g_tile[N] and u_root_gate), which the RTL, the
-// flattened mutant netlist and the synthesized and final netlists all keep.
+// their instance names (g_tile[N] and u_root_gate), which the RTL and the
+// mutant netlist keep. The gate-level builds of the sign-off command inline
+// the cells, so there no gate reports and the run fails.
 module root_gate_probe (
   input wire GCLK
 );
