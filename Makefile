@@ -288,13 +288,13 @@ signoff-tile: all
 signoff-top: all
 	signoff run signoff/moorhen_hist.toml -j $(NUM_CORES) --out $(BUILD)/signoff/moorhen_hist
 
-own-checks: all handoff checks check-clock-gating check-scan-tile check-scan-top check-rc-correlation check-margins \
+own-checks: all handoff checks check-antenna-strict check-clock-gating check-scan-tile check-scan-top check-rc-correlation check-margins \
   check-flat-timing check-handoff-liberty check-handoff-lef proofs xcheck own-checks-broken
 
 # Each own check on its bad input, which it must fail
 .PHONY: own-checks-broken
 own-checks-broken: all check-setup-broken check-scan-tile-broken check-scan-top-broken check-rc-correlation-broken check-margins-broken \
-  check-flat-timing-broken check-handoff-liberty-broken check-handoff-lef-broken check-pin-antenna-broken proofs-broken
+  check-flat-timing-broken check-handoff-liberty-broken check-handoff-lef-broken check-pin-antenna-broken check-antenna-strict-broken proofs-broken
 
 proofs:
 	$(PYTHON) tests/formal/run_proofs.py --out $(BUILD)/formal
