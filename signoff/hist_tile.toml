@@ -70,3 +70,15 @@ reason = "the tile has no reset bypass and its clock gates take scan_en, so scan
 what = "unread_input"
 names = ["cfg_data[30]"]
 reason = "bit 30 is reserved in every configuration word, so no register takes it"
+
+# Root and local clock gate checks through the top's bench, with probes bound
+# into every gate cell. They run as a bench of their own because the probes
+# slow a run down.
+[[extra_bench]]
+top = "moorhen_hist_tb"
+files = ["rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/pixel_input.sv", "rtl/packet_decoder.sv",
+         "rtl/stream_broadcast.sv", "rtl/tile_clock_control.sv", "rtl/read_channel.sv",
+         "rtl/read_router.sv", "rtl/status.sv", "rtl/moorhen_hist.sv", "tb/moorhen_hist_tb.sv",
+         "tests/root_gate_probe.sv", "tests/tile_gate_probe.sv"]
+plusargs = ["+test=idle +seed=2 +root_gates +tile_gates", "+test=packets +seed=5 +root_gates +tile_gates",
+            "+test=resets_both +seed=9 +root_gates +tile_gates"]

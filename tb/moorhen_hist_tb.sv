@@ -120,6 +120,7 @@ module moorhen_hist_tb;
   real mcu_phase = 0.0;
   real watchdog_us = 20000.0;
   bit follow_gates = 1'b0;
+  bit follow_tile_gates = 1'b0;
 
   // Script and expected frames
   logic [127:0] script_words [0:ScriptWords-1];
@@ -386,6 +387,7 @@ module moorhen_hist_tb;
     if ($value$plusargs("seed=%d", seed)) begin
     end
     follow_gates = $test$plusargs("root_gates");
+    follow_tile_gates = $test$plusargs("tile_gates");
     if ($value$plusargs("period_ns=%s", text)) begin
       pix_period = text.atoreal();
     end
@@ -509,6 +511,7 @@ module moorhen_hist_tb;
     pix_ready_seen = 1'b0;
     pix_in_reset = 1'b1;
     irq_watch = 1'b0;
+    stream_quiet = 1'b0;
     resets_seen++;
   endfunction
 
@@ -649,6 +652,9 @@ module moorhen_hist_tb;
         accept_time = $realtime;
         accept_segment = segment;
         accept_count++;
+        if (!mcu_req_addr[10]) begin
+          read_serial[mcu_req_addr[9:8]]++;
+        end
         if (mcu_req_addr == AddrFrame) begin
           fall_check = $realtime - last_close_time > (IrqEdges + 2) * mcu_period;
         end
@@ -701,6 +707,16 @@ module moorhen_hist_tb;
   longint idle_cycles [0:3] = '{default: 0};
   int wakes_checked = 0;
 
+  // Local gate state, used by the probe in tests/tile_gate_probe.sv
+  bit stream_quiet = 1'b0;
+  bit local_reported [0:3] = '{default: 1'b0};
+  int read_serial [0:3] = '{default: 0};
+  int local_found [0:3] = '{default: 0};
+  int read_gates_found [0:3] = '{default: 0};
+  int read_gate_edges [0:3] = '{default: 0};
+  int local_edges [0:3] = '{default: 0};
+  longint quiet_cycles = 0;
+
   // A tile is idle once the stream and its reads have been quiet long enough.
   // A close keeps a tile busy for its drain, swap and clear (about 285 cycles
   // from the pins), and a copy slot can follow the last pair by 272 cycles,
@@ -735,6 +751,12 @@ module moorhen_hist_tb;
     if (!started || !pix_rst_n || pix_in_reset || pix_valid || pkt_valid) begin
       stream_activity_time = $realtime;
       gate_reported = '{default: 1'b0};
+      local_reported = '{default: 1'b0};
+    end
+    stream_quiet = follow_tile_gates && started && pix_rst_n && !pix_in_reset
+                   && $realtime - stream_activity_time > StreamQuietCycles * pix_period;
+    if (stream_quiet) begin
+      quiet_cycles++;
     end
   end
 
@@ -754,6 +776,48 @@ module moorhen_hist_tb;
         gate_reported[tile] = 1'b1;
       end
     end
+  endfunction
+
+  // Local clock gates of the tiles
+  // The local gates cover the tile's slot and pipeline stages (Clock gating in
+  // the specification), so a gate opens only when its registers take work.
+  // Once the stream has been quiet for 400 cycles, a tile clock runs only for
+  // bin reads, which use the read path alone: the request register, the SRAM
+  // data registers, the lane select and the sum register (Reads in the
+  // specification). Each of those gates opens once for a read, and every
+  // other local gate stays closed. The probe in tests/tile_gate_probe.sv
+  // reports the edges, in the runs with +tile_gates.
+  function automatic void tile_gate_found(int tile, bit read_path);
+    local_found[tile]++;
+    if (read_path) begin
+      read_gates_found[tile]++;
+    end
+  endfunction
+
+  // Check an edge of a local gate against the reads of its tile, and return
+  // the read that the edge served
+  function automatic int tile_gate_edge(int tile, string name, bit read_path, int last_read);
+    if (!stream_quiet || !pix_rst_n) begin
+      return last_read;
+    end
+    if (!read_path) begin
+      local_edges[tile]++;
+      if (!local_reported[tile]) begin
+        fail($sformatf("tile %0d gate %s opens with the stream quiet for %0d cycles", tile, name,
+                       StreamQuietCycles));
+        local_reported[tile] = 1'b1;
+      end
+      return last_read;
+    end
+    read_gate_edges[tile]++;
+    if (last_read == read_serial[tile]) begin
+      local_edges[tile]++;
+      if (!local_reported[tile]) begin
+        fail($sformatf("tile %0d gate %s opens twice for one bin read", tile, name));
+        local_reported[tile] = 1'b1;
+      end
+    end
+    return read_serial[tile];
   endfunction
 
   // Response ready, with optional backpressure
@@ -1362,6 +1426,17 @@ module moorhen_hist_tb;
                idle_cycles[0], idle_cycles[1], idle_cycles[2], idle_cycles[3], idle_edges[0],
                idle_edges[1], idle_edges[2], idle_edges[3]);
       $display("%0d tile wake-ups checked", wakes_checked);
+    end
+    if (follow_tile_gates) begin
+      $display("stream quiet for %0d cycles", quiet_cycles);
+      for (int t = 0; t < 4; t++) begin
+        if (local_found[t] == 0 || read_gates_found[t] == 0) begin
+          fail($sformatf("no local clock gate of the read path found in tile %0d", t));
+        end
+        $display("tile %0d: %0d local gates, %0d on the read path, %0d bin reads, %0d read path edges with the stream quiet, %0d edges out of turn",
+                 t, local_found[t], read_gates_found[t], read_serial[t], read_gate_edges[t],
+                 local_edges[t]);
+      end
     end
     $display("%0d reads, %0d pixel cycles, %0d errors", reads_done, pix_cycles, errors);
     if (errors == 0) begin
