@@ -53,3 +53,4 @@ r19,2026-12-25,973fada,moorhen_hist,signoff --release,0.080,0,0.061,0,0,211310,r
 r20,2026-12-25,3d3b858,moorhen_hist,margins (own),0.619,0,,,,,r20_top_margin.rst
 r20,2026-12-25,3d3b858,moorhen_hist,signoff --only timing,0.361,0,0.062,,,,r20_top_margin.rst
 r21m,2026-12-25,8df93ac,moorhen_hist,signoff --only bench and mutants,,,,,,,r21_mutants.rst
+r23m,2026-12-25,bd280c0,hist_tile,signoff --only bench and mutants,,,,,,,r23_tile_mutants.rst
