@@ -18,6 +18,7 @@ name = "hist_tile"
 lef = "$build/hist_tile/views/hist_tile.lef"
 gds = "$build/hist_tile/final.gds"
 lib = { slow = "$build/hist_tile/views/hist_tile_slow.lib", typical = "$build/hist_tile/views/hist_tile_typ.lib", fast = "$build/hist_tile/views/hist_tile_fast.lib" }
+report = "$build/signoff/hist_tile/report.json"
 
 [[mode]]
 name = "func"
