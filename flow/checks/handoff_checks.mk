@@ -24,14 +24,17 @@ check-handoff-liberty: $(TILE_VIEWS)/hist_tile.lef
 	$(HANDOFF_LIBERTY_RUN) --out $(HANDOFF_CHECKS_OUT)/liberty \
 	  $(foreach corner,slow typ fast,--view $(corner)=$(TILE_VIEWS)/hist_tile_$(corner).lib)
 
-# The slow view with the rising setup of pix_rst_n lowered by 1 ns, which
-# must fail at that figure
-check-handoff-liberty-broken: $(BUILD)/hist_tile/final.odb
+# The tile's slow view with the rising setup of pix_rst_n lowered by 1 ns,
+# which must fail on that figure alone
+HANDOFF_LOWERED_LIB = $(HANDOFF_CHECKS_OUT)/liberty_broken/hist_tile_slow_setup_lowered.lib
+check-handoff-liberty-broken: $(TILE_VIEWS)/hist_tile.lef
 	mkdir -p $(HANDOFF_CHECKS_OUT)/liberty_broken
+	$(PYTHON) $(HANDOFF_CASES)/lower_setup.py $(TILE_VIEWS)/hist_tile_slow.lib $(HANDOFF_LOWERED_LIB) pix_rst_n
 	if $(HANDOFF_LIBERTY_RUN) --out $(HANDOFF_CHECKS_OUT)/liberty_broken \
-	  --view slow=$(HANDOFF_CASES)/hist_tile_slow_setup_lowered.lib | tee $(HANDOFF_CHECKS_OUT)/liberty_broken/run.txt; then \
+	  --view slow=$(HANDOFF_LOWERED_LIB) | tee $(HANDOFF_CHECKS_OUT)/liberty_broken/run.txt; then \
 	  echo "handoff_liberty: FAIL the lowered setup passed"; exit 1; fi
-	grep -q "^handoff_liberty: slow miss: setup pix_rst_n rise: view 0.52412 ns" $(HANDOFF_CHECKS_OUT)/liberty_broken/run.txt
+	grep -q "^handoff_liberty: slow miss: setup pix_rst_n rise: " $(HANDOFF_CHECKS_OUT)/liberty_broken/run.txt
+	grep -q "^handoff_liberty: FAIL slow 1 of " $(HANDOFF_CHECKS_OUT)/liberty_broken/run.txt
 	@echo "handoff_liberty: the lowered setup fails as it must"
 
 # Top LEF against the pin shapes, labels and boundary of its GDS
