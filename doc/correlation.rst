@@ -291,65 +291,111 @@ the final slack less the global route slack.
 Results
 -------
 
-Run R18 built both levels from a clean checkout with this set-up (``make -k signoff``
-at 8 threads, runs/r18_clean_signoff.rst). The checks judge the flow's own routing,
-before the timing ECO.
+Run R22 built both levels from a clean checkout with this set-up (``make -k signoff``
+at 8 threads, runs/r22_clean_signoff.rst). The checks judge the flow's own routing,
+before the timing ECO. The same commit's flow gave the same figures in run R21.
 
 .. list-table:: Parasitics correlation at slow
    :header-rows: 1
 
    * - Figure
-     - Tile, R18
-     - Top, R18
+     - Tile, R22
+     - Top, R22
      - Target (tile)
    * - Total net capacitance, estimate against OpenRCX
-     - 177.76 against 177.81 pF, -0.03%
-     - 156.14 against 159.47 pF, -2.09%
+     - 178.13 against 178.28 pF, -0.09%
+     - 154.44 against 158.34 pF, -2.46%
      - 5%
    * - Data path delay, worst of 200 paths
-     - -5.36% (bank update ``sum_value[27]``)
-     - +15.02% (root gate enable of tile 3), 26 paths over 10%
+     - -7.40% (bank update ``sum_value[25]``)
+     - -12.94% (pixel input ``input_data0[24]``), 13 paths over 10%
      - 10%
    * - Data path delay, mean and mean of magnitudes
-     - -2.84%, 2.85%
-     - -3.44%, 5.21%
+     - -1.86%, 2.02%
+     - -4.08%, 4.82%
      -
 
 Both results of the flow bring-up are met on the routed tile. The top is measured
-the same way and reported. Its total is within 2.1%, but 26 of its 200 worst paths
-are more than 10% off, most of them estimated high (pessimistic), and the worst is
-the enable path of a root clock gate, which the estimate puts at 1.524 ns against
-1.325 ns.
+the same way and reported. Its total is within 2.5%, but 13 of its 200 worst paths
+are more than 10% off, all estimated low: six pixel input paths from the pins through
+three repeated 400 um wires, and seven commit paths of the packet decoder.
+
+The table of each check also breaks the nets of 10 fF and more down by routed length:
+
+.. list-table:: Per-net capacitance, estimate over OpenRCX, run R22
+   :header-rows: 1
+
+   * - Routed length (um)
+     - Tile: nets, 10th percentile, median
+     - Top: nets, 10th percentile, median
+     - Top: routed over estimated length
+     - Top: coupling share
+   * - under 100
+     - 1,344, 0.731, 0.904
+     - 1,391, 0.715, 0.913
+     - 0.853
+     - 0.45
+   * - 100 to 200
+     - 3,181, 0.787, 0.959
+     - 766, 0.699, 0.877
+     - 0.927
+     - 0.45
+   * - 200 to 300
+     - 678, 0.808, 0.952
+     - 381, 0.684, 0.903
+     - 0.976
+     - 0.47
+   * - 300 to 500
+     - 55, 0.818, 0.918
+     - 715, 0.758, 0.982
+     - 0.984
+     - 0.51
+   * - 500 and more
+     - 10, 0.929, 1.041
+     - 134, 0.886, 1.054
+     - 0.989
+     - 0.47
+
+The nets of both levels spread alike, by about 30% between the 10th percentile and
+the median. The top's long nets are routed within 1.6% of their estimated length, so
+what the estimate misses on them is capacitance per um, not length. About half of
+OpenRCX's capacitance is coupling to neighbours, and on the pixel input repeater
+nets, which run side by side at the minimum pitch, it is 85%. A per-layer table gives
+every net its layer's mean, so a path made of such nets reads low. The tile's 200 worst
+paths are SRAM reads and bank updates, whose delay is mostly the macro's and the
+cells', and they stay within 7.4%. The top's worst paths are long wires and deep
+logic, where the spread shows. The top's table, measured again on R20, differs from
+R17's by at most 1% a layer, so a new measurement would not change this.
 
 .. list-table:: Margins, endpoints that met the margin after global routing and fail at the end
    :header-rows: 1
 
    * - Check and mode
-     - Tile, R18
-     - Top, R18
+     - Tile, R22
+     - Top, R22
    * - Setup at slow, func (margin 0.20 ns)
-     - 0 of 5,164 (worst move -0.331 ns, worst final +0.085 ns)
-     - 1 of 4,725: ``u_packet_decoder/cfg_data[10]``, +0.291 to -0.282 ns (worst move
-       -0.727 ns)
+     - 0 of 5,164 (worst move -0.472 ns, worst final +0.110 ns)
+     - 0 of 4,725 (worst move -0.574 ns, worst final +0.216 ns)
    * - Setup at slow, shift
      - 0 of 5,164
      - 0 of 4,727
    * - Hold at fast, func (margin 0.06 ns)
-     - 0 of 5,164 (worst move -0.071 ns, worst final +0.043 ns)
-     - 0 of 4,712 (worst move -0.067 ns, worst final +0.050 ns)
+     - 0 of 5,164 (worst move -0.073 ns, worst final +0.043 ns)
+     - 0 of 4,712 (worst move -0.086 ns, worst final +0.036 ns)
    * - Hold at fast, shift
      - 0 of 5,164
      - 0 of 4,410
 
-The margin result is met on the tile and missed on the top by one endpoint. The
-packet decoder's commit paths to ``cfg_data`` and ``config_active`` lose 0.5 to
-0.73 ns from the global route estimate to the extracted layout. They are deep (about
-19 cells with two fanout trees) and their cells sit on both sides of a strap row of
-the spine where upright tracks are scarce, so detailed routing detours them. The
-timing ECO then repaired ``cfg_data[10]`` (two rounds, 8 and 17 nets routed again),
-and the top signs off at +0.080 ns. A trial with a setup margin of 0.75 ns at global routing for the top alone (run
-R20) met the margin result in both modes, with a worst move of -0.627 ns, and needed
-no ECO. It is not yet in the committed flow.
+The margin result is met on both levels. In run R18 the top missed it by one
+endpoint: the packet decoder's commit paths to ``cfg_data`` and ``config_active``
+lost 0.5 to 0.73 ns from the global route estimate to the extracted layout, and
+``cfg_data[10]`` went from +0.291 to -0.282 ns. Those paths are deep (about 19 cells
+with two fanout trees), and their cells sit on both sides of a strap row of the spine
+where upright tracks are scarce, so detailed routing detours them. The top now
+repairs setup to 0.75 ns at global routing (a tightening for the top alone, trial run
+R20), the commit paths start the route with at least +0.79 ns, and the worst of them
+ends at +0.216 ns. The margin check still judges the set-up's 0.20 ns. The timing ECO
+found nothing to repair on either level.
 
 The setup margin after global routing is 0.20 ns. It covers what single endpoints lose
 in detailed routing on the tile (up to 0.33 ns, on endpoints that started with more

@@ -135,20 +135,21 @@ from ``scan_in[8]`` that the top's sign-off passes.
 Figures of the signed-off runs
 ------------------------------
 
-Run R18 (both levels from a clean checkout of commit 973fada):
+Run R22 (both levels from a clean checkout of commit 12d26f0):
 
 ::
 
     corner mode    setup WNS  setup TNS  hold WNS  hold TNS  edge setup  edge hold  result
-    slow   func        0.079      0.000     0.182     0.000       0.647      0.627  pass
-    slow   shift       5.187      0.000     0.182     0.000      25.959      0.627  pass
-    fast   func        4.354      0.000     0.054     0.000       3.845      0.233  pass
-    fast   shift       6.442      0.000     0.054     0.000      28.391      0.233  pass
+    slow   func        0.108      0.000     0.188     0.000       0.778      0.725  pass
+    slow   shift       5.167      0.000     0.188     0.000      25.758      0.725  pass
+    fast   func        4.343      0.000     0.049     0.000       3.778      0.267  pass
+    fast   shift       6.434      0.000     0.049     0.000      28.324      0.267  pass
 
     Worst path from an input or to an output port (ns), reported and not judged
-    slow   func   setup    1.412  hold    0.263
-    fast   func   setup    3.724  hold    0.043
+    slow   func   setup    1.212  hold    0.266
+    fast   func   setup    3.690  hold    0.042
 
+Run R18 (commit 973fada) gave +0.079 ns setup and +0.054 ns hold between registers.
 Runs R14 (tile) and R15 (top) gave +0.091 ns setup and +0.022 ns hold between
 registers on commit f91268d's flow.
 

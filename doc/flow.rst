@@ -172,6 +172,20 @@ A level can add to the set-up in its own settings, and only to tighten it:
 - The top keeps ``sg13g2_buf_1`` out of repair (``DONT_USE_CELLS +=`` and
   ``MIN_BUF_CELL_AND_PORTS``), because such buffers on the spine's high-fanout nets
   lost most between the estimate and sign-off in run R10.
+- The top repairs setup to 0.75 ns at global routing instead of the set-up's
+  0.20 ns (``SETUP_MARGIN_GRT``). Its packet decoder's commit paths lost up to
+  0.727 ns from the global route estimate to the extracted layout in run R18, where
+  ``cfg_data[10]`` met the 0.20 ns margin and failed. The margin check still judges
+  the set-up's 0.20 ns.
+
+Every level puts the driver of each output port at its pin after placement
+(``flow/scripts/place_repair.tcl``), and ``repair_design`` then buffers the wire
+ahead of it. The clock-to-output tables of a timing view count the driver's delay at
+the whole load but not the wire from the driver to the pin. In run R18 the tile's
+repeaters drove 11 outputs over 168 to 211 um, and its views read up to 30.6 ps less
+than the timer at 1.17 pF. The drivers at the pins are the port buffers
+(``sg13g2_buf_1``), so the views' output tables now end at 0.30 pF, the range of that
+cell's tables.
 
 The global route stage of every level ends in ``flow/scripts/post_global_route.tcl``.
 It repairs timing once more after the stage's last incremental routes and its antenna
@@ -416,40 +430,39 @@ own checks are not included.
    :header-rows: 1
 
    * - Stage
-     - ``hist_tile``, run R18 (8 threads)
-     - ``moorhen_hist``, run R18 (8 threads)
+     - ``hist_tile``, run R22 (8 threads)
+     - ``moorhen_hist``, run R22 (8 threads)
    * - Synthesis
-     - 17 s
-     - 3 s
+     - 19 s
+     - 4 s
    * - Floorplan, macros, scan flops, power grid
-     - 6 s
-     - 3 s
+     - 8 s
+     - 4 s
    * - Placement and scan stitching
-     - 1 min 07 s
-     - 25 s
+     - 1 min 14 s
+     - 29 s
    * - Clock tree and repair
-     - 43 s
-     - 20 s
+     - 47 s
+     - 23 s
    * - Global route and repair
-     - 1 min 34 s
-     - 1 min 09 s
+     - 1 min 40 s
+     - 1 min 23 s
    * - Detailed route
-     - 5 min 08 s
-     - 11 min 22 s
+     - 5 min 49 s
+     - 12 min 12 s
    * - Fill, final report, GDS
-     - 40 s
-     - 27 s
+     - 53 s
+     - 31 s
    * - Whole flow
-     - 9 min 35 s
-     - 13 min 50 s
+     - 10 min 50 s
+     - 15 min 06 s
 
 .. end generated: runtimes
 
-In the same run the timing ECO took 10 s on the tile, which met timing at its first
-check, and 4 min on the top, which took two rounds. The tile's views took about
-1 min, sign-off about 8 min on each level, and the own checks 78 min, of which
-``check-handoff-liberty`` and its bad input take about an hour. The whole
-``make -k signoff`` took 124 min at 8 threads.
+In the same run the timing ECO took 17 s on the tile and 10 s on the top, which both
+met timing at the first check. The tile's views took about 1 min, sign-off about 8 min
+on each level, and the own checks 83 min, of which ``check-handoff-liberty`` and its
+bad input take about an hour. The whole ``make -k signoff`` took 128 min at 8 threads (run R22).
 
 Taking a new block through
 --------------------------

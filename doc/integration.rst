@@ -9,8 +9,8 @@ Moorhen-HIST interface, and its design in the Moorhen-HIST specification. This p
 gives what you need to place the block on a chip: its outline and pins, what its
 clocks, resets and ports expect, its scan chains, its power and the views.
 
-The measured figures come from run R18, which built and signed off both levels from a
-clean checkout of commit 973fada. Every table
+The measured figures come from run R22, which built and signed off both levels from a
+clean checkout of commit 12d26f0. Every table
 whose title names a run is written by ``flow/checks/doc_tables.py``, and you can write
 them again from a new run as described in `Regenerating the tables`_.
 
@@ -30,7 +30,7 @@ pins are on the south edge. Each clock pin stands in the middle of its group wit
    :header-rows: 1
 
    * - Figure
-     - Run R18
+     - Run R22
    * - Outline (LEF ``SIZE``)
      - 3,067.20 x 1,530.90 um, 2.004:1
    * - Signal pins
@@ -42,7 +42,7 @@ pins are on the south edge. Each clock pin stands in the middle of its group wit
 
 .. generated: pins
 
-.. list-table:: Signal pins, run R18
+.. list-table:: Signal pins, run R22
    :header-rows: 1
 
    * - Side
@@ -93,7 +93,7 @@ the layer of the pin.
 
 .. generated: obstructions
 
-.. list-table:: Obstructions of the abstract, run R18
+.. list-table:: Obstructions of the abstract, run R22
    :header-rows: 1
 
    * - Layer
@@ -160,7 +160,7 @@ lines.
 
 .. generated: supply
 
-.. list-table:: Supply pin shapes of the abstract, run R18
+.. list-table:: Supply pin shapes of the abstract, run R22
    :header-rows: 1
 
    * - Net
@@ -294,7 +294,7 @@ given in the second table.
 
 .. generated: clock-insertion
 
-.. list-table:: Insertion delay from the clock port, minimum / mean / maximum (spread), run R18
+.. list-table:: Insertion delay from the clock port, minimum / mean / maximum (spread), run R22
    :header-rows: 1
 
    * - Clock
@@ -306,33 +306,33 @@ given in the second table.
    * - ``pix_clk``
      - top registers
      - 1837
-     - 3.825 / 4.016 / 4.225 (0.401)
-     - 2.391 / 2.501 / 2.624 (0.233)
-     - 1.615 / 1.677 / 1.749 (0.135)
+     - 3.775 / 3.970 / 4.182 (0.407)
+     - 2.356 / 2.473 / 2.597 (0.240)
+     - 1.590 / 1.658 / 1.730 (0.140)
    * - ``pix_clk``
      - tile clock pins (``u_tile*/pix_clk``)
      - 4
-     - 1.687 / 1.778 / 1.861 (0.174)
-     - 1.031 / 1.083 / 1.133 (0.102)
-     - 0.655 / 0.682 / 0.711 (0.056)
+     - 1.671 / 1.745 / 1.801 (0.130)
+     - 1.021 / 1.064 / 1.098 (0.077)
+     - 0.649 / 0.670 / 0.691 (0.043)
    * - ``pix_clk``
      - clock gates
      - 40
-     - 1.024 / 3.256 / 3.700 (2.677)
-     - 0.635 / 2.026 / 2.294 (1.659)
-     - 0.416 / 1.362 / 1.531 (1.115)
+     - 1.009 / 3.199 / 3.672 (2.663)
+     - 0.626 / 1.992 / 2.276 (1.650)
+     - 0.410 / 1.338 / 1.518 (1.108)
    * - ``pix_clk``
      - top registers, mean in the sign-off report
      - -
-     - 4.006
-     - 2.501
-     - 1.687
+     - 3.961
+     - 2.473
+     - 1.668
    * - ``mcu_clk``
      - top registers
      - 62
-     - 0.667 / 0.708 / 0.741 (0.075)
-     - 0.419 / 0.444 / 0.466 (0.047)
-     - 0.282 / 0.298 / 0.311 (0.029)
+     - 0.650 / 0.703 / 0.739 (0.089)
+     - 0.411 / 0.442 / 0.466 (0.055)
+     - 0.278 / 0.297 / 0.312 (0.034)
    * - ``mcu_clk``
      - clock gates
      - 2
@@ -342,9 +342,9 @@ given in the second table.
    * - ``mcu_clk``
      - top registers, mean in the sign-off report
      - -
-     - 0.707
-     - 0.444
-     - 0.299
+     - 0.702
+     - 0.442
+     - 0.298
 
 The sessions in the ``shift`` mode give the same insertion delays within 1 ps.
 
@@ -358,7 +358,7 @@ about 0.5 ns ahead of the tile's registers on purpose (``SRAM_CLOCK_LEAD_NS``).
 
 .. generated: tile-insertion
 
-.. list-table:: Insertion delay inside ``hist_tile`` from its ``pix_clk`` pin, run R18
+.. list-table:: Insertion delay inside ``hist_tile`` from its ``pix_clk`` pin, run R22
    :header-rows: 1
 
    * - Sinks
@@ -368,19 +368,19 @@ about 0.5 ns ahead of the tile's registers on purpose (``SRAM_CLOCK_LEAD_NS``).
      - fast 1.32 V -40 C (ns)
    * - tile registers
      - 2071
-     - 1.791 / 1.918 / 2.131 (0.340)
-     - 1.113 / 1.189 / 1.316 (0.203)
-     - 0.734 / 0.785 / 0.866 (0.132)
+     - 1.771 / 1.911 / 2.101 (0.330)
+     - 1.103 / 1.185 / 1.300 (0.197)
+     - 0.732 / 0.782 / 0.860 (0.128)
    * - SRAM clock pins
      - 8
-     - 1.404 / 1.439 / 1.480 (0.076)
-     - 0.867 / 0.889 / 0.917 (0.050)
-     - 0.572 / 0.587 / 0.609 (0.037)
+     - 1.365 / 1.423 / 1.462 (0.097)
+     - 0.846 / 0.879 / 0.899 (0.053)
+     - 0.561 / 0.579 / 0.590 (0.029)
    * - clock gates
      - 56
-     - 0.862 / 1.390 / 1.682 (0.820)
-     - 0.530 / 0.858 / 1.036 (0.506)
-     - 0.344 / 0.565 / 0.682 (0.338)
+     - 0.869 / 1.390 / 1.660 (0.791)
+     - 0.534 / 0.858 / 1.024 (0.490)
+     - 0.346 / 0.565 / 0.675 (0.329)
 
 .. end generated: tile-insertion
 
@@ -543,7 +543,7 @@ judges the same paths at slow and fast with its own extraction.
 
 .. generated: clock-references
 
-.. list-table:: Register that the port budgets count from, and its clock arrival, run R18
+.. list-table:: Register that the port budgets count from, and its clock arrival, run R22
    :header-rows: 1
 
    * - Clock
@@ -553,20 +553,20 @@ judges the same paths at slow and fast with its own extraction.
      - fast 1.32 V -40 C
    * - ``pix_clk``
      - func and shift
-     - ``u_packet_decoder/cfg_data[31]$_DFF_P_/CLK`` at 4.016 ns
-     - ``u_stream_broadcast/g_stage[0].data1[13]$_DFF_P_/CLK`` at 2.501 ns
-     - ``u_stream_broadcast/g_tile[2].data0[21]$_DFF_P_/CLK`` at 1.677 ns
+     - ``u_packet_decoder/g_payload[3].value[6]$_DFF_P_/CLK`` at 3.972 ns
+     - ``u_stream_broadcast/g_tile[0].y[2]$_DFF_P_/CLK`` at 2.473 ns
+     - ``u_packet_decoder/entry_word[182]$_DFF_P_/CLK`` at 1.658 ns
    * - ``mcu_clk``
      - func and shift
-     - ``u_read_channel/u_irq_sync/stage1$_DFF_PN0_/CLK`` at 0.681 ns
-     - ``u_read_channel/mcu_rsp_data[21]$_DFF_PN0_/CLK`` at 0.461 ns
-     - ``u_read_channel/u_irq_sync/stage1$_DFF_PN0_/CLK`` at 0.290 ns
+     - ``u_read_channel/mcu_irq$_DFFE_PN0P_/CLK`` at 0.680 ns
+     - ``u_read_channel/mcu_irq$_DFFE_PN0P_/CLK`` at 0.426 ns
+     - ``u_read_channel/u_ready_sync/stage1$_DFF_PN0_/CLK`` at 0.290 ns
 
 .. end generated: clock-references
 
 .. generated: ports-func
 
-.. list-table:: Worst port slack in ``func``, run R18
+.. list-table:: Worst port slack in ``func``, run R22
    :header-rows: 1
 
    * - Interface
@@ -576,75 +576,75 @@ judges the same paths at slow and fast with its own extraction.
      - fast (ns)
    * - Pixel stream inputs (``pix_``)
      - setup
-     - 2.095
-     - 3.020
-     - 3.542
+     - 2.050
+     - 2.978
+     - 3.512
    * - Pixel stream inputs (``pix_``)
      - hold
-     - 0.666
-     - 0.389
-     - 0.208
+     - 0.663
+     - 0.383
+     - 0.203
    * - Packet inputs (``pkt_``)
      - setup
-     - 2.532
-     - 3.291
-     - 3.726
+     - 2.542
+     - 3.309
+     - 3.737
    * - Packet inputs (``pkt_``)
      - hold
-     - 0.703
-     - 0.409
-     - 0.223
+     - 0.707
+     - 0.411
+     - 0.222
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - setup
-     - 7.548
-     - 8.222
-     - 8.662
+     - 7.849
+     - 8.449
+     - 8.786
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - hold
-     - 0.264
-     - 0.179
+     - 0.266
+     - 0.146
      - 0.078
    * - Read responses and interrupt (``mcu_``)
      - setup
-     - 8.626
-     - 8.964
-     - 9.104
+     - 8.683
+     - 8.956
+     - 9.120
    * - Read responses and interrupt (``mcu_``)
      - hold
-     - 0.482
-     - 0.246
-     - 0.164
+     - 0.461
+     - 0.268
+     - 0.158
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - setup
-     - 2.686
-     - 3.610
-     - 4.109
+     - 2.565
+     - 3.563
+     - 4.102
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - hold
-     - 0.623
-     - 0.363
-     - 0.220
+     - 0.598
+     - 0.345
+     - 0.207
    * - Scan outputs (``scan_out``)
      - setup
-     - 1.694
-     - 3.154
-     - 4.027
+     - 1.501
+     - 3.042
+     - 3.961
    * - Scan outputs (``scan_out``)
      - hold
-     - 1.198
-     - 0.702
-     - 0.405
+     - 1.130
+     - 0.651
+     - 0.392
    * - Reset ports (bound by ``set_max_delay``)
      - setup
-     - 1.710
-     - 3.835
-     - 4.997
+     - 1.707
+     - 3.837
+     - 5.003
 
 .. end generated: ports-func
 
 .. generated: ports-shift
 
-.. list-table:: Worst port slack in ``shift``, run R18
+.. list-table:: Worst port slack in ``shift``, run R22
    :header-rows: 1
 
    * - Interface
@@ -654,69 +654,69 @@ judges the same paths at slow and fast with its own extraction.
      - fast (ns)
    * - Pixel stream inputs (``pix_``)
      - setup
-     - 27.424
-     - 28.348
-     - 28.869
+     - 27.378
+     - 28.306
+     - 28.840
    * - Pixel stream inputs (``pix_``)
      - hold
-     - 0.666
-     - 0.389
-     - 0.208
+     - 0.663
+     - 0.383
+     - 0.203
    * - Packet inputs (``pkt_``)
      - setup
-     - 27.860
-     - 28.619
-     - 29.054
+     - 27.870
+     - 28.637
+     - 29.065
    * - Packet inputs (``pkt_``)
      - hold
-     - 0.703
-     - 0.409
-     - 0.223
+     - 0.707
+     - 0.411
+     - 0.222
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - setup
-     - 27.548
-     - 28.222
-     - 28.663
+     - 27.849
+     - 28.449
+     - 28.786
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - hold
-     - 0.264
-     - 0.179
+     - 0.266
+     - 0.146
      - 0.078
    * - Read responses and interrupt (``mcu_``)
      - setup
-     - 28.626
-     - 28.964
-     - 29.104
+     - 28.683
+     - 28.956
+     - 29.120
    * - Read responses and interrupt (``mcu_``)
      - hold
-     - 0.482
-     - 0.246
-     - 0.164
+     - 0.461
+     - 0.267
+     - 0.158
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - setup
-     - 27.232
-     - 28.156
-     - 28.655
+     - 27.111
+     - 28.109
+     - 28.648
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - hold
-     - 0.623
-     - 0.363
-     - 0.220
+     - 0.598
+     - 0.345
+     - 0.207
    * - Scan outputs (``scan_out``)
      - setup
-     - 26.240
-     - 27.700
-     - 28.573
+     - 26.047
+     - 27.588
+     - 28.507
    * - Scan outputs (``scan_out``)
      - hold
-     - 1.198
-     - 0.702
-     - 0.405
+     - 1.130
+     - 0.651
+     - 0.392
    * - Reset ports (bound by ``set_max_delay``)
      - setup
-     - 31.020
-     - 34.537
-     - 36.469
+     - 31.238
+     - 34.671
+     - 36.554
 
 .. end generated: ports-shift
 
@@ -841,33 +841,33 @@ the idle power check. Size your supply with margin over the workload figure.
      - Basis
      - Source
    * - Whole block on the workload
-     - 81.13 mW (67.6 mA at 1.2 V)
+     - 81.20 mW (67.7 mA at 1.2 V)
      - estimate, typical corner
-     - top sign-off, run R18
+     - top sign-off, run R22
    * - Four tiles, counted as sign-off counts them
-     - 68.55 mW
+     - 68.67 mW
      - estimate, typical corner
-     - top sign-off, run R18
+     - top sign-off, run R22
    * - Top's own cells
-     - 12.58 mW
+     - 12.53 mW
      - estimate, typical corner
-     - top sign-off, run R18
+     - top sign-off, run R22
    * - One tile
-     - 17.14 mW, of which SRAMs 5.10 mW
+     - 17.17 mW, of which SRAMs 5.10 mW
      - estimate, typical corner, SRAM power from the typical model
-     - tile sign-off, run R18
+     - tile sign-off, run R22
    * - Leakage, top's own cells
-     - 3.22 uW
+     - 3.23 uW
      - estimate, typical corner
-     - top sign-off, run R18
+     - top sign-off, run R22
    * - Standard cells on the workload, top and four tiles
-     - 84.42 mW
+     - 84.55 mW
      - estimate, typical corner
-     - ``make check-idle-power`` on runs R18 and R18
+     - ``make check-idle-power`` on runs R22 and R22
    * - Standard cells in idle (clock running, no valid pixels)
-     - 5.92 mW (7.02% of the workload)
+     - 5.87 mW (6.94% of the workload)
      - estimate, typical corner
-     - ``make check-idle-power`` on runs R18 and R18
+     - ``make check-idle-power`` on runs R22 and R22
 
 .. end generated: power
 
@@ -884,20 +884,20 @@ so a later run of the block may use more of it than these figures show.
    :header-rows: 1
 
    * - Rail
-     - Tile, run R18
-     - Top, run R18
+     - Tile, run R22
+     - Top, run R22
      - Block
      - Left to the chip
    * - ``VDD``
-     - 0.025% (0.30 mV) of 2%
-     - 0.062% (0.75 mV) of 1%
-     - 0.088% (1.05 mV)
-     - 2.91% (34.9 mV)
+     - 0.026% (0.31 mV) of 2%
+     - 0.069% (0.83 mV) of 1%
+     - 0.095% (1.14 mV)
+     - 2.90% (34.9 mV)
    * - ``VSS``
      - 0.026% (0.31 mV) of 2%
-     - 0.052% (0.63 mV) of 1%
-     - 0.079% (0.94 mV)
-     - 2.92% (35.1 mV)
+     - 0.057% (0.69 mV) of 1%
+     - 0.083% (1.00 mV)
+     - 2.92% (35.0 mV)
 
 .. end generated: ir
 
@@ -969,9 +969,14 @@ model are copies of the views that the top was built and signed off with
    * - ``hist_tile_slow.lib``, ``hist_tile_typ.lib``, ``hist_tile_fast.lib``
      - against the tile's extracted timing by ``check-handoff-liberty``. The setup
        and hold arcs carry the tile's derates, which ``write_timing_model`` leaves
-       out, and match to 0.0 ps at every corner in R18. Clock-to-output is off by more
-       than 10 ps or 1% at the largest loads of the tables at typical and fast
-       (typical 10 of 998 figures, worst -30.6 ps or 1.1% on read_data[9] at 1.17 pF; fast 29 of 1,000, worst -29.3 ps or 1.6% on read_data[17] at 1.18 pF; every miss at a load of 0.58 pF or more), a listed miss. The top's flow and sign-off time the
+       out. Every figure matches within 10 ps or 1% at every corner in R22: the worst
+       clock-to-output is 20.3 ps (0.8%) short at slow on read_data[3] at 0.30 pF.
+       Each output is driven at its pin by its port buffer (``sg13g2_buf_1``), and
+       the output tables end at 0.30 pF, the range of that cell's own tables. A load
+       above 0.30 pF is extrapolated by the reader's timer and is not checked. In
+       R18 the outputs were driven by ``sg13g2_buf_4`` repeaters up to 211 um from
+       their pins, the tables reached 1.2 pF, and at 0.58 pF and more they read up
+       to 30.6 ps less than the timer. The top's flow and sign-off time the
        tiles with them
    * - ``hist_tile.v``
      - flat timing (``check-flat-timing``)
@@ -993,10 +998,10 @@ hand-off views, both sign-off reports and the own checks first, then run:
 .. code-block:: sh
 
    make clock-report
-   make doc-tables TILE_RUN=R18 TOP_RUN=R18
+   make doc-tables TILE_RUN=R22 TOP_RUN=R22
 
 with the names of the new runs. The tables on this page were written so from the
-build folder of run R18 (``BUILD=...`` on the command line).
+build folder of run R22 (``BUILD=...`` and ``INTEGRATION_OUT=...`` on the command line).
 
 ``clock-report`` runs nine OpenROAD sessions (the top in both modes and the tile in
 ``func``, at each corner, about 10 s each for the top and 30 s for the tile at 2

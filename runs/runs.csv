@@ -54,3 +54,8 @@ r20,2026-12-25,3d3b858,moorhen_hist,margins (own),0.619,0,,,,,r20_top_margin.rst
 r20,2026-12-25,3d3b858,moorhen_hist,signoff --only timing,0.361,0,0.062,,,,r20_top_margin.rst
 r21m,2026-12-25,8df93ac,moorhen_hist,signoff --only bench and mutants,,,,,,,r21_mutants.rst
 r23m,2026-12-25,bd280c0,hist_tile,signoff --only bench and mutants,,,,,,,r23_tile_mutants.rst
+r21,2026-12-25,40e4fca,hist_tile,signoff,0.114,0,0.055,0,0,328704,r22_clean_signoff.rst
+r21,2026-12-25,40e4fca,moorhen_hist,signoff,0.224,0,0.052,0,0,211775,r22_clean_signoff.rst
+r22,2026-12-25,12d26f0,hist_tile,signoff,0.114,0,0.055,0,0,328704,r22_clean_signoff.rst
+r22,2026-12-25,12d26f0,moorhen_hist,signoff,0.224,0,0.052,0,0,211775,r22_clean_signoff.rst
+r22,2026-12-25,12d26f0,moorhen_hist,margins (own),0.216,0,0.036,,,,r22_clean_signoff.rst

@@ -10,44 +10,42 @@ two frame sets. The top (`moorhen_hist`) holds the input pipeline, the configura
 packet decoder, the broadcast to the tiles, the root clock gates and the read channel.
 It is implemented on IHP SG13G2 with OpenROAD-flow-scripts.
 
-![Routed top, moorhen_hist, with its four tiles as black boxes (run R18, commit 973fada)](doc/pictures/moorhen_hist_routed.png)
+![Routed top, moorhen_hist, with its four tiles as black boxes (run R22, commit 12d26f0)](doc/pictures/moorhen_hist_routed.png)
 
-**Both levels are signed off from a clean checkout.** Run R18 (commit 973fada) built
+**Both levels are signed off from a clean checkout.** Run R22 (commit 12d26f0) built
 both levels from committed files with `make -k signoff` and ran the sign-off command
-(`signoff`, version 1.6d) on each. The tile gave SIGNOFF PASS. The top passed every
-check but `record`, because [runs/signoff.csv](runs/signoff.csv) still held the figures
-of the earlier top R15. Recording R18's figures (`signoff run ... --record`) then gave
-SIGNOFF PASS on both levels, and the release run R19 applied the release bars to the
-same databases (see Release 1.0 below). Three of the project's own results stand as
-listed misses: the margin and RC correlation results on the top, and the tile
-Liberty's clock-to-output at its largest table load (Open, and
-[signoff/pending](signoff/pending)).
+(`signoff`, version 1.6d) on each: SIGNOFF PASS on `hist_tile` (29 passed) and on
+`moorhen_hist` (30 passed), with the run's figures within the recorded ones. Both
+results of the flow bring-up are met: the RC correlation on the routed tile, and the
+global route margins on both levels. One of the project's own checks fails: the RC
+correlation of the top, which the specification asks of the tile only and which is
+reported (Open, and [signoff/pending](signoff/pending)).
 
 ## Targets and measured results
 
-Every figure comes from run R18 on commit 973fada unless the last column names
+Every figure comes from run R22 on commit 12d26f0 unless the last column names
 another run. Run records are in [runs/](runs/). "Sign-off" is the whole `signoff run
-signoff/LEVEL.toml` of R18.
+signoff/LEVEL.toml` of R22.
 
 | Target (block implementation specification) | Required | Measured | Source |
 |---|---|---|---|
-| Pixel clock 137.5 MHz, setup at slow 1.08 V 125 C with OCV, 0.2 ns uncertainty | slack >= 0 | tile +0.092 ns; top +0.080 ns | sign-off of each level |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | tile +0.051 ns; top +0.061 ns | sign-off of each level |
+| Pixel clock 137.5 MHz, setup at slow 1.08 V 125 C with OCV, 0.2 ns uncertainty | slack >= 0 | tile +0.114 ns; top +0.224 ns | sign-off of each level |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | tile +0.055 ns; top +0.052 ns | sign-off of each level |
 | Microcontroller clock 50 MHz asynchronous, 0.6 ns setup and 50 ps hold uncertainty | slack >= 0 | met: every setup, hold and recovery item of the top passes | top sign-off |
-| Scan shift 25 MHz | slack >= 0 | met in shift mode at both levels; flat shift setup +5.19 ns at slow, hold +0.054 ns at fast | sign-off; `make check-flat-timing` |
+| Scan shift 25 MHz | slack >= 0 | met in shift mode at both levels; flat shift setup +5.17 ns at slow, hold +0.049 ns at fast | sign-off; `make check-flat-timing` |
 | Full scan, every chain shifts | all chains | tile chains of 1,035 and 1,036 flops, top chains of 918, 919 and 62, all flushed at 40 ns | `make check-scan-tile check-scan-top` |
 | Input delay 2.6 ns (pixels, packets), 10 ns (read request); output delay 10 ns | as stated | constrained as stated and met | top sign-off |
 | Starting utilization | tile 52%, top 58% | tile 51.3%, top spine 58.2% | `flow/checks/utilization.py --start` |
 | Plain channels between tiles | <= 30 um | 29.82 um | floorplan |
 | Outline, 2:1, fixed at RTL freeze | top 3,067.20 x 1,530.90 um, tile 1,425.60 x 669.06 um | as stated: 4,695,576.5 and 953,811.9 um2 against the locked goals of 4,695,577 and 953,812 um2 | sign-off `goals` |
-| Idle standard-cell power (clock running, no valid pixels) | <= 15% of full load | 7.02% (5.92 of 84.42 mW, typical corner, gate-level activity of the final netlists) | `flow/checks/idle_power.py` |
+| Idle standard-cell power (clock running, no valid pixels) | <= 15% of full load | 6.94% (5.87 of 84.55 mW, typical corner, gate-level activity of the final netlists) | `flow/checks/idle_power.py` |
 | Flops behind clock gates | >= 90% | 97.2% (9,948 of 10,235) | `flow/checks/clock_gating.py` |
-| Static IR drop per rail (split 2.0% tile, 1.0% top) | <= 3% | VDD 0.088% (tile 0.025%, top 0.062%), VSS 0.079% | `flow/checks/ir_share.py` on both sign-off reports |
+| Static IR drop per rail (split 2.0% tile, 1.0% top) | <= 3% | VDD 0.095% (tile 0.026%, top 0.069%), VSS 0.083% | `flow/checks/ir_share.py` on both sign-off reports |
 | Throughput, two pixels per clock without stalls | >= 275 Mpixel/s | 275.03 Mpixel/s | bench, sign-off |
-| RC used before extraction against OpenRCX, routed tile | 5% total capacitance, 10% delay on each of the 200 worst paths | -0.03% capacitance, worst path -5.36% | `make check-rc-correlation-tile`, [doc/correlation.rst](doc/correlation.rst) |
-| No endpoint that meets its margin after global routing fails after routing and extraction | met | tile met in func and shift; top missed by one endpoint (`cfg_data[10]`, +0.291 to -0.282 ns), which the timing ECO repaired | `make check-margins` |
-| Technology set-up generated from the installed kit at build time, only removing or tightening | generated | generated by `make kit` (flow/kit/make_setup.py). Its don't-use list, cell lists and margins only remove or tighten. Its layer RC replaces the kit's with values measured against OpenRCX, which is neither ([doc/flow.rst](doc/flow.rst)) | R18 |
-| Flat timing across the hierarchy | slack >= 0 | setup +0.079 ns at slow, hold +0.054 ns at fast | `make check-flat-timing` |
+| RC used before extraction against OpenRCX, routed tile | 5% total capacitance, 10% delay on each of the 200 worst paths | -0.09% capacitance, worst path -7.40% | `make check-rc-correlation-tile`, [doc/correlation.rst](doc/correlation.rst) |
+| No endpoint that meets its margin after global routing fails after routing and extraction | met | met on both levels, in func and shift, setup at slow and hold at fast | `make check-margins` |
+| Technology set-up generated from the installed kit at build time, only removing or tightening | generated | generated by `make kit` (flow/kit/make_setup.py). Its don't-use list, cell lists and margins only remove or tighten. Its layer RC replaces the kit's with values measured against OpenRCX, which is neither ([doc/flow.rst](doc/flow.rst)) | R22 |
+| Flat timing across the hierarchy | slack >= 0 | setup +0.108 ns at slow, hold +0.049 ns at fast | `make check-flat-timing` |
 | Planned size | tile about 16,000, top about 9,000 cells | tile 15,519, top 4,144 cells (synthesis) | sign-off `size` |
 
 ## Status
@@ -59,46 +57,49 @@ Closed:
   Floorplan), and the floorplan scripts take the frozen outlines and fail when the
   cells pass the placement density.
 - Reference model with generated cases, and the self-checking top-level bench: 11 runs,
-  passing on the RTL and on the synthesized and final netlists of both levels.
+  passing on the RTL and on the synthesized and final netlists of both levels. Extra
+  benches of the same top, with probes bound into the clock gate cells, check clock
+  gating: an idle tile must not be clocked, a frame's first pair must start its tile
+  clock exactly four edges later, and a tile's local gates must stay closed on a quiet
+  stream except the read path's, once for each bin read. They caught seven of the ten
+  surviving mutants of both levels. The three left (97 and 103 of the top, 96 of the
+  tile) change no output and no required internal behaviour (runs/r21_mutants.rst,
+  runs/r23_tile_mutants.rst). The probes find no gate in the gate-level netlists,
+  so these checks run on the RTL and the mutants only.
 - Proofs: the read sum by k-induction, and the bank update's counts unbounded by
   k-induction (smtbmc with yices) with strengthening assertions, which four broken
   forwarding copies fail (`make proofs proofs-broken`).
-- Both levels through GDS from a clean checkout (R18), DRC and LVS clean, with no router
+- Both levels through GDS from a clean checkout (R22), DRC and LVS clean, with no router
   violation, through one technology set-up: the same generated margins and a layer RC
-  measured against OpenRCX, the top with its own measured table that may only raise
-  the set-up's values.
+  measured against OpenRCX. The top adds its own measured layer RC table, which may
+  only raise the set-up's values, and a setup margin of 0.75 ns at global routing,
+  called for by the 0.727 ns that its commit paths lost in run R18.
 - The timing ECO stage is on for both levels and routes again only the nets of changed
-  or moved cells. In R18 the tile met timing and passed through unchanged; the top
-  needed two rounds (8 and 17 of 8,853 nets routed again, no router violation) to go
-  from -0.282 to +0.079 ns in the ECO's own check (runs/r16_eco_incremental.rst,
-  runs/r18_clean_signoff.rst).
+  or moved cells (runs/r16_eco_incremental.rst). In R22 both levels met timing at the
+  ECO's first check and passed through unchanged.
 - The tile's abstract carries each pin's antenna gate and diffusion areas, so sign-off's
-  antenna check at the top judges the nets across the tile edge.
+  antenna check at the top judges the nets across the tile edge. The stricter form of
+  the kit's antenna deck, which counts only the diodes that a net reaches, found no
+  violation on R22's top GDS with the tiles in it (`make check-antenna-strict`).
 - Hand-off views of both levels from `make handoff`: GDS, LEF, Liberty at slow, typical
   and fast, netlists, SPEF per corner and SDC per mode ([doc/integration.rst](doc/integration.rst)).
-  The top's LEF matches its GDS pins (`make check-handoff-lef`).
+  The tile's Liberty matches its extracted timing within 10 ps or 1% in every figure
+  at every corner (`make check-handoff-liberty`). Each output's driver now sits at
+  its pin. That driver is the port buffer, `sg13g2_buf_1`, so the output tables end
+  at 0.30 pF, and R18's misses, all at 0.58 pF and more, lie beyond them. A load above
+  0.30 pF is extrapolated and not checked. The top's LEF matches its GDS pins (`make check-handoff-lef`).
 - Own checks of utilization, clock gating, idle power, TopMetal2 spacing, IR share, scan
-  flush, flat timing, RC correlation, margins and the hand-off views, each run on its
-  bad input by `make own-checks-broken`. In R18 the margin check's doctored setup
-  endpoint was stale for the 0.20 ns margin and did not fail; it was fixed in
-  commit ce7dfc2 and fails as it must on R18's build folder.
+  flush, flat timing, RC correlation, margins, antennas and the hand-off views, each
+  run on its bad input by `make own-checks-broken`.
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 
-- The global route margin result is missed on the top by one endpoint in run R18. The
-  packet decoder's commit paths lose up to 0.73 ns from the estimate to the extracted
-  layout, and `cfg_data[10]` went from +0.291 ns to -0.282 ns. A trial with 0.75 ns at
-  global routing for the top alone (R20, runs/r20_top_margin.rst) met the margin
-  result and needed no ECO, but that setting is not yet in the committed flow or in
-  a clean-checkout run.
 - The top's RC correlation, which the specification asks for on the tile only, is
-  reported: -2.09% in total capacitance, but 26 of its 200 worst paths are more than
-  10% off (worst +15.02%, estimated high), so `make check-rc-correlation-top` fails.
-- The tile's Liberty views match the tile's own extracted timing in every setup and
-  hold figure, but their clock-to-output at the largest loads of the tables (0.58 pF
-  and more) is up to 1.1% short at typical and 1.6% at fast against a tolerance of
-  10 ps or 1% (`make check-handoff-liberty`: 10 and 29 figures). The top loads no
-  tile output with more than a few tens of fF.
+  reported: -2.46% in total capacitance, but 13 of its 200 worst paths are more than
+  10% off, all estimated low (worst -12.94%), so `make check-rc-correlation-top`
+  fails. The estimate's capacitance spreads by net with each net's neighbours, which a
+  per-layer table can't carry, and the top's worst paths are long wires and deep logic
+  where that shows ([doc/correlation.rst](doc/correlation.rst), Results).
 
 Note on the limits: the locked planned size of the tile (cells = 32,000) is twice the
 specification's "about 16,000", so the sign-off size check allows three times the
@@ -115,8 +116,8 @@ specification's figure. The top's (8,200) is twice its synthesized 4,100 cells.
 | `make -k signoff` | `make all`, then the sign-off command on the tile (`signoff-tile`) and the top (`signoff-top`), and every own check with its bad input (`own-checks`) |
 
 Every stage rebuilds when the content of its inputs changes. `build/` may be a link to
-a cache folder. The flow runs with 8 threads (`NUM_CORES`). R18's `make -k signoff`
-took 124 min on this machine.
+a cache folder. The flow runs with 8 threads (`NUM_CORES`). R22's `make -k signoff`
+took 128 min on this machine.
 
 Tools the project needs: the `signoff` command (sign-off 1.6d, the project's
 sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, the
