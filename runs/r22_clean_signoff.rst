@@ -188,4 +188,6 @@ After the run
   to Ant.b_TopMetal2.
 - Later commits add checks of the tiles' root and local clock gates as extra benches
   (runs/r21_mutants.rst, runs/r23_tile_mutants.rst). They change no flow input.
-  HEADSIGNOFF
+- At commit 4294553, on R22's databases, ``signoff run --record`` wrote R22's figures
+  to ``runs/signoff.csv`` (SIGNOFF PASS on both levels), and the release bars gave
+  SIGNOFF PASS on both (runs/r24_release.rst).

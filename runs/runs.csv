@@ -59,3 +59,5 @@ r21,2026-12-25,40e4fca,moorhen_hist,signoff,0.224,0,0.052,0,0,211775,r22_clean_s
 r22,2026-12-25,12d26f0,hist_tile,signoff,0.114,0,0.055,0,0,328704,r22_clean_signoff.rst
 r22,2026-12-25,12d26f0,moorhen_hist,signoff,0.224,0,0.052,0,0,211775,r22_clean_signoff.rst
 r22,2026-12-25,12d26f0,moorhen_hist,margins (own),0.216,0,0.036,,,,r22_clean_signoff.rst
+r24,2026-12-26,4294553,hist_tile,signoff --release,0.114,0,0.055,0,0,328704,r24_release.rst
+r24,2026-12-26,4294553,moorhen_hist,signoff --release,0.224,0,0.052,0,0,211775,r24_release.rst

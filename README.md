@@ -138,6 +138,19 @@ SymbiYosys with z3 and yices, KLayout and Python 3.
 | [runs/](runs/) | The run table and the records of runs that decided something |
 | [signoff/pending](signoff/pending) | Every open miss with its figure |
 
+## Release 1.1
+
+Release 1.1 is the commit that adds this section. Its layouts are those of run R22,
+`make -k signoff` from a clean checkout of commit 12d26f0. Later commits change no
+input of the layouts: they add benches and own checks, fix one check's bad input,
+name the tile's report in the top's sign-off configuration, and update documents and
+records. On R22's databases at this commit's configuration, `signoff run --record`
+wrote R22's figures to [runs/signoff.csv](runs/signoff.csv), and run R24 applied the
+release bars (`signoff run signoff/LEVEL.toml --release`): SIGNOFF PASS on `hist_tile`
+(29 passed) and SIGNOFF PASS on `moorhen_hist` (30 passed), as printed. The records are runs/r22_clean_signoff.rst and
+runs/r24_release.rst. The open item above, the top's RC correlation, is the
+project's own result and names no sign-off check.
+
 ## Release 1.0
 
 Release 1.0 is the commit that adds this section, whose build files are those of
