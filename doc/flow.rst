@@ -338,6 +338,10 @@ and a check with a target ending in ``-broken`` runs that input again.
    * - ``check-ir-share``
      - ``flow/checks/checks.mk``
      - Static IR drop of tile and top added rail by rail against 3%
+   * - ``check-antenna-strict`` (and ``-broken``)
+     - ``flow/checks/checks.mk``
+     - The kit's antenna deck, counting only the diodes that a net reaches below each
+       layer, on the top's GDS with the tiles in it
    * - ``check-clock-gating``
      - ``flow/ci/ci.mk``
      - Flops behind clock gates over the tiles and the top
