@@ -90,7 +90,11 @@ Closed:
   0.30 pF is extrapolated and not checked. The top's LEF matches its GDS pins (`make check-handoff-lef`).
 - Own checks of utilization, clock gating, idle power, TopMetal2 spacing, IR share, scan
   flush, flat timing, RC correlation, margins, antennas and the hand-off views, each
-  run on its bad input by `make own-checks-broken`.
+  run on its bad input by `make own-checks-broken`. In R22 the Liberty check's bad
+  input, a copy of an old view, was stale, and its target failed although the check
+  failed on it. Commit a894fa2 writes that input from the tile's own view, and the
+  check fails on R22's views on exactly the lowered figure. `check-antenna-strict`
+  was added after R22 and run on its GDS by hand, not by `make -k signoff`.
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 
