@@ -94,7 +94,7 @@ Closed:
   input, a copy of an old view, was stale, and its target failed although the check
   failed on it. Commit a894fa2 writes that input from the tile's own view, and the
   check fails on R22's views on exactly the lowered figure. `check-antenna-strict`
-  was added after R22 and run on its GDS by hand, not by `make -k signoff`.
+  was added after R22 and run on its GDS through its script, outside `make -k signoff`.
 
 Open (each in [signoff/pending](signoff/pending) with its figure):
 
