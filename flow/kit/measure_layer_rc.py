@@ -17,6 +17,9 @@ UNITS_OHM = {"OHM": 1.0, "KOHM": 1e3}
 # shorter ones are mostly pin access
 MIN_ROUTED_UM = 2.0
 
+# Nets below this extracted capacitance are left out of the spread figures
+SPREAD_MIN_FF = 10.0
+
 
 def say(message):
     print(f"measure_layer_rc: {message}", flush=True)
@@ -204,8 +207,23 @@ def main():
     if (cap_fit <= 0).any() or (res_fit <= 0).any():
         fail(f"a fitted figure is not positive: C {cap_fit}, R {res_fit}")
 
+    # Fit the set-up's capacitance per um to the estimate's own lengths: each
+    # net's OpenRCX capacitance against its estimated length on each layer, by
+    # least squares over the nets of at least the same length, with the total
+    # over all nets held to OpenRCX's total. The estimate counts a Metal2 stub
+    # at each pin, so a layer's routed-to-estimated length ratio taken over all
+    # nets scales the long nets' Metal2 by the short nets' stubs.
+    estimate_matrix = numpy.array([[estimate[name][layer] for layer in LAYERS] for name in names])
+    fitted = estimate_matrix.sum(axis=1) >= MIN_ROUTED_UM
+    normal = 2.0 * estimate_matrix[fitted].T @ estimate_matrix[fitted]
+    totals = estimate_matrix.sum(axis=0)
+    system = numpy.block([[normal, totals[:, None]], [totals[None, :], numpy.zeros((1, 1))]])
+    right = numpy.concatenate([2.0 * estimate_matrix[fitted].T @ cap_vector[fitted], [cap_vector.sum()]])
+    setup_fit = numpy.linalg.solve(system, right)[:len(LAYERS)]
+    if (setup_fit <= 0).any():
+        fail(f"a fitted set-up capacitance is not positive: {setup_fit}")
     # Compare the estimate's lengths with the routed ones
-    estimated_um = {layer: sum(estimate[name][layer] for name in names) for layer in LAYERS}
+    estimated_um = {layer: float(estimate_matrix[:, index].sum()) for index, layer in enumerate(LAYERS)}
     routed_um = {layer: float(routed_matrix[:, index].sum()) for index, layer in enumerate(LAYERS)}
     pins = sum(estimate[name]["pins"] for name in names)
     stub_um = (estimated_um["Metal2"] - routed_um["Metal2"]) / pins
@@ -218,12 +236,23 @@ def main():
             "name": layer, "kind": "layer",
             "kit_r": kit[layer], "rules_r": rules[layer], "rcx_r": res_fit[index], "rcx_c": cap_fit[index],
             "estimated_mm": estimated_um[layer] / 1e3, "routed_mm": routed_um[layer] / 1e3,
-            "length_ratio": ratio,
-            "resistance": rules[layer], "capacitance": cap_fit[index] * ratio,
+            "length_ratio": ratio, "scaled_c": cap_fit[index] * ratio,
+            "resistance": rules[layer], "capacitance": setup_fit[index],
         })
     for via in VIAS:
         rows.append({"name": via, "kind": "via", "kit_r": kit[via], "rcx_r": res_fit[len(LAYERS)], "rules_r": None,
                      "resistance": kit[via]})
+
+    # Per-net agreement of the estimate with OpenRCX, with the set-up's figures
+    # and with OpenRCX's per routed um scaled by each layer's length ratio
+    large = cap_vector >= SPREAD_MIN_FF
+    scaled = numpy.array([row["scaled_c"] for row in rows[:len(LAYERS)]])
+    spreads = []
+    for label, figures in (("set-up C", setup_fit), ("RCX C x routed/estimate", scaled)):
+        ratios = (estimate_matrix @ figures)[large] / cap_vector[large]
+        total = (estimate_matrix @ figures).sum() / cap_vector.sum() - 1.0
+        low, middle, high = numpy.percentile(ratios, [10, 50, 90])
+        spreads.append(f"{label:24s} total {100.0 * total:+6.2f}%  per net {low:.3f} {middle:.3f} {high:.3f}")
 
     # Report
     lines = [f"Layer RC of the global route estimate on {args.level}, measured at commit {commit()}"
@@ -232,19 +261,22 @@ def main():
              f"Metal2 the estimate counts beyond the routed layout: {stub_um:.2f} um a pin over {int(pins)} pins",
              "",
              f"{'part':8s} {'LEF R':>8s} {'rules R':>8s} {'RCX R':>8s} {'RCX C':>8s} {'estimate':>9s} {'routed':>9s} "
-             f"{'routed/':>8s} {'set-up R':>9s} {'set-up C':>9s}",
+             f"{'routed/':>8s} {'RCX C x':>8s} {'set-up R':>9s} {'set-up C':>9s}",
              f"{'':8s} {'ohm/um':>8s} {'ohm/um':>8s} {'ohm/um':>8s} {'fF/um':>8s} {'mm':>9s} {'mm':>9s} "
-             f"{'estimate':>8s} {'ohm/um':>9s} {'fF/um':>9s}"]
+             f"{'estimate':>8s} {'ratio':>8s} {'ohm/um':>9s} {'fF/um':>9s}"]
     for row in rows:
         if row["kind"] == "layer":
             lines.append(f"{row['name']:8s} {row['kit_r']:8.3f} {row['rules_r']:8.3f} {row['rcx_r']:8.3f} {row['rcx_c']:8.4f} "
                          f"{row['estimated_mm']:9.1f} {row['routed_mm']:9.1f} {row['length_ratio']:8.3f} "
-                         f"{row['resistance']:9.3f} {row['capacitance']:9.4f}")
+                         f"{row['scaled_c']:8.4f} {row['resistance']:9.3f} {row['capacitance']:9.4f}")
         else:
             lines.append(f"{row['name']:8s} {row['kit_r']:8.2f} {'-':>8s} {row['rcx_r']:8.2f} {'-':>8s} {'-':>9s} {'-':>9s} "
-                         f"{'-':>8s} {row['resistance']:9.2f} {'-':>9s}")
+                         f"{'-':>8s} {'-':>8s} {row['resistance']:9.2f} {'-':>9s}")
     lines.append("LEF R: sheet resistance over width, or cut resistance in ohm. Rules R: OpenRCX's RESOVER figure.")
     lines.append("RCX R and C: fitted to OpenRCX's nets over their routed lengths, or a via in ohm.")
+    lines.append("Set-up C: fitted to OpenRCX's nets over the estimate's lengths, with OpenRCX's total held.")
+    lines.append(f"Estimate over OpenRCX (nets of {SPREAD_MIN_FF:g} fF or more: 10th percentile, median, 90th):")
+    lines.extend(spreads)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -259,8 +291,8 @@ def main():
                          f"{args.level}{' of ' + args.source if args.source else ''}. Do not edit.\n")
             handle.write("# Resistance: the extraction rules' figure of each layer, and the technology LEF's cut "
                          "resistance of each via.\n")
-            handle.write("# Capacitance: OpenRCX's per routed um, times the routed over estimated length of the "
-                         "layer.\n")
+            handle.write("# Capacitance: fitted to OpenRCX's capacitance of each net over the estimate's lengths of "
+                         "that net, by least squares with the total held to OpenRCX's.\n")
             for line in lines[4:]:
                 handle.write(f"# {line}\n")
             handle.write("name\tkind\tresistance_ohm_per_um\tcapacitance_ff_per_um\n")

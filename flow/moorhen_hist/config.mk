@@ -58,6 +58,12 @@ export PRE_CTS_TCL = $(TOP_DIR)/lift_fence.tcl
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/tile_antennas.tcl
 
+# Detailed route: every third track of Metal3 and Metal5 kept free in the
+# channels between the tiles of a side, so that no net of the west channel
+# has more than one neighbour over its length (channel_tracks.tcl)
+export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/channel_tracks.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/channel_tracks_release.tcl
+
 # Layer RC of the top's own estimate. OpenRCX gives the top 12 to 23% more
 # capacitance per um on Metal2 to Metal4 than the tile, where the tile buses
 # run side by side through the spine, and with the tile's values the top's

@@ -13,6 +13,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+puts "post_global_route: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] load\
+  and [sta::max_fanout_violation_count] fanout violations at the stage's end"
 
 # Write the estimated parasitics of each corner and each net's estimated
 # length by layer, from the routes of this session. The correlation and
