@@ -64,10 +64,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/tile_antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/channel_tracks.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/channel_tracks_release.tcl
 
-# Layer RC of the top's own estimate. OpenRCX gives the top 12 to 23% more
-# capacitance per um on Metal2 to Metal4 than the tile, where the tile buses
-# run side by side through the spine, and with the tile's values the top's
-# estimate was 24% under OpenRCX and lost up to 1.2 ns to sign-off (run R17).
+# Layer RC of the top's own estimate. OpenRCX gives the top 9 to 24% more
+# capacitance per um on Metal2 to Metal5 than the tile (run R22), where the
+# tile buses run side by side through the spine, and with the tile's values
+# the top's estimate was 24% under OpenRCX and lost up to 1.2 ns to sign-off
+# (run R17).
 # Each value is at least the set-up's, which the set-up checks.
 export LAYER_PARASITICS_FILE = $(BUILD_DIR)/kit/layer_rc_moorhen_hist.tcl
 
