@@ -56,9 +56,13 @@ Measuring the layer RC
 It fits OpenRCX's capacitance and resistance per routed um of each layer (and
 resistance per via) by least squares over the nets of at least 2 um, and reads the
 kit's own figures: sheet resistance over width and cut resistance from the technology
-LEF, and the ``RESOVER`` figure of each layer from the extraction rules.
+LEF, and the ``RESOVER`` figure of each layer from the extraction rules. It then fits
+the set-up's capacitance per um of each layer to the estimate's own lengths: each
+net's OpenRCX capacitance against that net's estimated length on each layer, by least
+squares over the nets of at least 2 um, with the total over all nets held to
+OpenRCX's total.
 
-.. list-table:: Routed tile, run R14
+.. list-table:: Routed tile, run R22
    :header-rows: 1
 
    * - Layer
@@ -72,34 +76,34 @@ LEF, and the ``RESOVER`` figure of each layer from the extraction rules.
    * - Metal2
      - 0.515
      - 0.440
-     - 0.446
-     - 0.1470
-     - 436.1
-     - 225.3
-     - 0.517
+     - 0.447
+     - 0.1469
+     - 433.6
+     - 223.9
+     - 0.516
    * - Metal3
      - 0.515
      - 0.440
      - 0.441
-     - 0.1603
-     - 393.3
-     - 389.3
+     - 0.1636
+     - 401.6
+     - 397.7
      - 0.990
    * - Metal4
      - 0.515
      - 0.440
-     - 0.433
-     - 0.1475
-     - 104.0
-     - 102.5
-     - 0.985
+     - 0.434
+     - 0.1474
+     - 102.0
+     - 100.8
+     - 0.988
    * - Metal5
      - 0.515
      - 0.440
      - 0.438
-     - 0.1840
-     - 266.9
-     - 264.4
+     - 0.1796
+     - 261.1
+     - 258.6
      - 0.990
    * - Via1 to Via4
      - 20.0 a cut
@@ -110,17 +114,16 @@ LEF, and the ``RESOVER`` figure of each layer from the extraction rules.
      -
      -
 
-Metal3 to Metal5 are estimated within 1.5% of their routed length. Metal2 is
-estimated at 1.94 times its routed length. Per net, the excess grows with the pin
-count, by 3.2 um a pin (6.6 um on a two-pin net, 9.8 um on a three-pin net, over
-65,469 pins). The estimate joins each pin to its route by a Metal2 stub of about half
-a gcell (the gcells are 7.2 um, 15 tracks of 0.48 um), where the detailed router
-reaches most pins with a via stack and a short jog. The global router of this OpenROAD
-has no setting for the gcell size, so the stub can't be shortened in the flow. It is
-therefore taken into the Metal2 capacitance, as described below.
+Metal3 to Metal5 are estimated within 1% of their routed length. Metal2 is estimated
+at 1.94 times its routed length. Per net, the excess grows with the pin count, by
+3.2 um a pin (over 65,441 pins). The estimate joins each pin to its route by a Metal2
+stub of about half a gcell (the gcells are 7.2 um, 15 tracks of 0.48 um), where the
+detailed router reaches most pins with a via stack and a short jog. The global router
+of this OpenROAD has no setting for the gcell size, so the stub can't be shortened in
+the flow. It is therefore taken into the Metal2 capacitance, as described below.
 
 The earlier record that the tile's Metal2 guides ran about twice the routed length is
-this stub. The guides' own Metal2 length (340.2 mm, counted in whole gcells by
+this stub. The guides' own Metal2 length (340.2 mm on R14, counted in whole gcells by
 ``report_wire_length -global_route``) is 1.51 times the routed length. The estimate
 counts less than the guides on Metal3 to Metal5, because it follows pin positions
 rather than gcell centres, and more on Metal2, because of the stubs.
@@ -133,7 +136,7 @@ routed tile, and the technology set-up (``flow/kit/make_setup.py --layer-rc``) t
 it into ``build/kit/layer_rc.tcl``, which both levels read as
 ``LAYER_PARASITICS_FILE``. Each figure can be checked against the kit:
 
-.. list-table:: Layer RC of the set-up (from the tile of run R14)
+.. list-table:: Layer RC of the set-up (from the tile of run R22)
    :header-rows: 1
 
    * - Layer
@@ -142,22 +145,23 @@ it into ``build/kit/layer_rc.tcl``, which both levels read as
      - Source and departure
    * - Metal2
      - 0.440 ohm/um
-     - 0.0760 fF/um
-     - R is the rules' figure. C is OpenRCX's 0.1470 fF/um times 0.517, the routed
-       over estimated Metal2 length, because the estimate counts 3.2 um of Metal2 stub
-       a pin that the routed layout doesn't have.
+     - 0.0776 fF/um
+     - R is the rules' figure. C is fitted to the estimate's lengths. It is close to
+       OpenRCX's 0.1469 fF/um times 0.516, the routed over estimated Metal2 length
+       (0.0759 fF/um), because the estimate counts 3.2 um of Metal2 stub a pin that
+       the routed layout doesn't have.
    * - Metal3
      - 0.440 ohm/um
-     - 0.1587 fF/um
-     - OpenRCX's 0.1603 fF/um times 0.990
+     - 0.1615 fF/um
+     - OpenRCX's 0.1636 fF/um times 0.990 is 0.1620
    * - Metal4
      - 0.440 ohm/um
-     - 0.1453 fF/um
-     - OpenRCX's 0.1475 fF/um times 0.985
+     - 0.1445 fF/um
+     - OpenRCX's 0.1474 fF/um times 0.988 is 0.1457
    * - Metal5
      - 0.440 ohm/um
-     - 0.1823 fF/um
-     - OpenRCX's 0.1840 fF/um times 0.990
+     - 0.1760 fF/um
+     - OpenRCX's 0.1796 fF/um times 0.990 is 0.1779
    * - Via1 to Via4
      - 20 ohm a via
      -
@@ -169,6 +173,13 @@ The resistance is the extraction rules' 0.44 ohm/um, which OpenRCX reproduces wi
 The kit's ``setRC.tcl``, which the flow used before, has 2.54, 1.54, 0.63 and
 0.68 ohm/um on Metal2 to Metal5, 2 ohm a via, and 0.086 fF/um on Metal5, half of what
 OpenRCX extracts there.
+
+Until run R22 the set-up's capacitance was OpenRCX's per routed um times each layer's
+routed over estimated length, taken over all nets. On the tile both ways give the
+same figures within 1.2% a layer, and the same agreement with OpenRCX: the total
+within 0.05% and the ratio of estimate to OpenRCX on nets of 10 fF and more at 0.780,
+0.946 and 1.199 (10th percentile, median, 90th) against 0.780, 0.948 and 1.204.
+They part on the top, below.
 
 The slow corner is timed with 1.12 times and the fast corner with 0.88 times these
 capacitances, the ratios of sign-off's extraction at those corners to nominal.
@@ -183,9 +194,9 @@ floorplan change, and write the table with ``make update-layer-rc RUN=Rnn``.
 The top's own table
 ~~~~~~~~~~~~~~~~~~~
 
-The same measurement on the top of run R17, which was built with the tile's table:
+The same measurement on the top of run R22:
 
-.. list-table:: Routed top, run R17
+.. list-table:: Routed top, run R22
    :header-rows: 1
 
    * - Layer
@@ -194,52 +205,111 @@ The same measurement on the top of run R17, which was built with the tile's tabl
      - Estimated length (mm)
      - Routed length (mm)
      - Routed / estimated
+     - OpenRCX C times routed / estimated (fF/um)
      - Top's C (fF/um)
    * - Metal2
      - 0.444
-     - 0.1720
-     - 320.3
-     - 213.5
-     - 0.667
-     - 0.1147
+     - 0.1747
+     - 326.8
+     - 220.1
+     - 0.674
+     - 0.1177
+     - 0.1458
    * - Metal3
      - 0.441
-     - 0.1870
-     - 246.3
-     - 250.1
-     - 1.015
-     - 0.1899
+     - 0.1930
+     - 253.7
+     - 256.4
+     - 1.011
+     - 0.1951
+     - 0.1806
    * - Metal4
      - 0.439
-     - 0.1814
-     - 178.2
-     - 197.9
-     - 1.110
-     - 0.2014
+     - 0.1824
+     - 183.6
+     - 202.6
+     - 1.104
+     - 0.2013
+     - 0.1802
    * - Metal5
      - 0.438
-     - 0.1922
-     - 75.9
-     - 77.6
-     - 1.021
-     - 0.1964
+     - 0.1961
+     - 77.8
+     - 80.3
+     - 1.031
+     - 0.2022
+     - 0.1907
 
-The resistance and the Metal2 stub (3.90 um a pin over 27,374 pins) are as on the
-tile. The capacitance per um is 12 to 23% higher on Metal2 to Metal4, where the tile
+The resistance and the Metal2 stub (3.85 um a pin over 27,679 pins) are as on the
+tile. The capacitance per um is 9 to 24% higher on Metal2 to Metal5, where the tile
 buses run side by side through the spine and the channels at the minimum pitch, and
-the top's Metal4 routes ran 11% longer than estimated. With the tile's table the top's
+the top's Metal4 routes ran 10% longer than estimated. With the tile's table the top's
 estimate was 115.5 pF against 152.0 pF from OpenRCX (-24%), 99 of its 200 worst paths
 were more than 10% short, and four commit paths of the packet decoder that met the
 margin after global routing failed at the end (runs/r17_one_setup.rst).
 
 The top therefore reads a table of its own, ``flow/moorhen_hist/layer_rc.tsv``,
-measured by the same method on the top of R17 (``make measure-layer-rc-top`` with
+measured by the same method on the top of R22 (``make measure-layer-rc-top`` with
 ``--table``). It is the one level-specific part of the set-up: the set-up writes it as
 ``build/kit/layer_rc_moorhen_hist.tcl`` and refuses it if any value is below its own,
 so that it can only tighten (``make check-setup-broken`` feeds it a table with a lower
-Metal3 capacitance). Note that the Metal2 figure still takes out the stub in
-proportion to length, so a long Metal2 run on the top is estimated about a third low
-on that layer. The margin check judges whether the set-up's margin covers it.
+Metal3 capacitance).
+
+On the top the two ways of fitting part on Metal2. The top's long spine nets run on
+Metal2 with few pins, so their estimated Metal2 is close to their routed length (a
+200 um net: 200 um estimated, 184 um routed), while the layer's routed over estimated
+length over all nets, 0.674, is set by the short nets' stubs. With OpenRCX's figure
+times that ratio (0.1147 fF/um, as measured on R17), the long Metal2 nets of the
+packet decoder's commit paths were estimated at 0.67 to 0.72 of OpenRCX in R22, and
+seven of those paths were more than 10% short. The fit to the estimate's own lengths
+gives 0.1458 fF/um, holds the total, and raises the 10th percentile of the per-net
+ratio from 0.736 to 0.790. Estimated again from R22's stored global routes with this
+table (no repair, the same extraction), six of those seven paths came within 10% and
+``cfg_data[13]`` read -10.29%. The pixel input paths read worse, up to -14.71%, since
+Metal3 and Metal5 came down by 3 to 5%: their error lies in the west channel, below.
+
+The west channel
+~~~~~~~~~~~~~~~~
+
+The pixel and packet inputs cross the 30 um west channel between the two west tiles
+to the spine, about 1,400 um, with a repeater every 300 to 400 um. In R22, 40 nets ran
+on Metal3 and 36 on Metal5 at x = 700 um, each layer having 71 tracks between the
+tiles, and detailed routing had packed them at the minimum pitch. A net's
+capacitance there is mostly coupling to its neighbours (85% on the pixel input
+repeater nets), so it follows how many neighbours it has. Counted at x = 700 um, the
+estimate over OpenRCX was, by median, 0.789 on the 25 nets with a neighbour on each
+side, 1.017 on the 38 with one, and 1.293 on the 12 with none. A per-layer table gives
+each net its layer's mean, and six pixel input paths read 10.3 to 12.9% short.
+
+The channel is fixed by the floorplan, and spacing every net a track apart would take
+152 tracks where there are 142. The top therefore keeps every third track of Metal3
+and Metal5 free in the channels between the tiles of a side during detailed routing
+(``flow/moorhen_hist/channel_tracks.tcl``): blockages of the layer's minimum width on
+those tracks from the tiles' west to east edge, cut for 1 um around each cell with a
+signal pin so that its pin access keeps every track. That leaves 47 tracks a layer,
+and no net with more than one neighbour outside the cuts, about three quarters of the
+channel's length. The blockages are removed after detailed routing
+(``channel_tracks_release.tcl``), so they reach neither the later databases nor the
+GDS, and the global route, which the estimate follows, is as before.
+
+Trial run R25 rebuilt R22's top from its clock tree with the top's table above and the
+channel tracks. Against R22 the total moved from -2.46% to +1.86% and the worst path
+from -12.94% to -9.51%, with no path over 10% (13 before). The pixel input paths came
+within 7.6%. The worst, a payload clock gate's enable in the packet decoder, has a
+``sg13g2_nor3_1`` driving its 63 fF enable net at 1.25 ns of transition, and that one
+stage makes 0.19 ns of the path's 0.33 ns difference. The top's flow constraints now
+limit transitions to 0.75 ns (``flow/moorhen_hist/flow.sdc``), so that repair sizes or
+buffers such drivers.
+
+Rebuilt from the floorplan with the limit (trial runs R26 and R27), the pixel input
+paths stayed within 9.3%, but two commit paths of the packet decoder read 10.0 to
+10.5% short. The limit was repaired at placement and at the start of global routing,
+but the stage's later timing repair raised loads again, and at its end drivers of the
+packet decoder stood at up to 1.33 ns; on R27's worst path a ``sg13g2_a22oi_1`` and a
+``sg13g2_nor2_1`` at 0.96 and 1.13 ns made 0.29 of its 0.63 ns difference. A slew
+repair at the end of the stage (R28) left the incremental global route after it
+unfinished after six minutes, so it is not in the flow. The records are in
+runs/r25_channel_tracks.rst.
 
 Running the checks
 ------------------
@@ -291,38 +361,49 @@ the final slack less the global route slack.
 Results
 -------
 
-Run R22 built both levels from a clean checkout with this set-up (``make -k signoff``
-at 8 threads, runs/r22_clean_signoff.rst). The checks judge the flow's own routing,
-before the timing ECO. The same commit's flow gave the same figures in run R21.
+Run R29 built both levels from a clean checkout with this set-up (``make -k signoff``
+at 8 threads, runs/r29_clean_signoff.rst): both tables fitted to the estimate's
+lengths, the free channel tracks and the top's transition limit. The checks judge the
+flow's own routing, before the timing ECO.
 
 .. list-table:: Parasitics correlation at slow
    :header-rows: 1
 
    * - Figure
-     - Tile, R22
+     - Tile, R29
+     - Top, R29
      - Top, R22
      - Target (tile)
    * - Total net capacitance, estimate against OpenRCX
-     - 178.13 against 178.28 pF, -0.09%
+     - 178.28 against 178.32 pF, -0.03%
+     - 166.82 against 168.15 pF, -0.79%
      - 154.44 against 158.34 pF, -2.46%
      - 5%
    * - Data path delay, worst of 200 paths
-     - -7.40% (bank update ``sum_value[25]``)
+     - -7.08% (bank update ``sum_value[25]``)
+     - -14.75% (``scan_in[2]`` to ``u_tile1/scan_in[0]``), 1 path over 10%
      - -12.94% (pixel input ``input_data0[24]``), 13 paths over 10%
      - 10%
    * - Data path delay, mean and mean of magnitudes
-     - -1.86%, 2.02%
+     - -1.92%, 2.00%
+     - -2.32%, 3.30%
      - -4.08%, 4.82%
      -
 
 Both results of the flow bring-up are met on the routed tile. The top is measured
-the same way and reported. Its total is within 2.5%, but 13 of its 200 worst paths
-are more than 10% off, all estimated low: six pixel input paths from the pins through
-three repeated 400 um wires, and seven commit paths of the packet decoder.
+the same way and reported. Against R22, the pixel input paths and the packet
+decoder's commit paths all came within 10% (the worst of them at -9.36%, a commit
+path to ``cfg_addr[3]``), and one path is over: the scan input ``scan_in[2]`` to
+the east tile's first chain, 0.72 ns extracted against 0.61 ns estimated. Most of it
+is one two-pin net between two repeaters at the spine's east edge, 684 um apart in y
+at x = 1,621 um (one in the south channel, one in the east channel), more than the
+400 um between repeaters that placement asks for. It is routed over 920 um with 36
+vias where the estimate has 903 um and about 18, so OpenRCX gives it 1,129 ohm against
+758 and its wire delay reads 0.147 against 0.064 ns.
 
 The table of each check also breaks the nets of 10 fF and more down by routed length:
 
-.. list-table:: Per-net capacitance, estimate over OpenRCX, run R22
+.. list-table:: Per-net capacitance, estimate over OpenRCX, run R29
    :header-rows: 1
 
    * - Routed length (um)
@@ -331,57 +412,55 @@ The table of each check also breaks the nets of 10 fF and more down by routed le
      - Top: routed over estimated length
      - Top: coupling share
    * - under 100
-     - 1,344, 0.731, 0.904
-     - 1,391, 0.715, 0.913
-     - 0.853
-     - 0.45
+     - 1,335, 0.738, 0.911
+     - 1,581, 0.791, 0.969
+     - 0.863
+     - 0.47
    * - 100 to 200
-     - 3,181, 0.787, 0.959
-     - 766, 0.699, 0.877
-     - 0.927
-     - 0.45
+     - 3,184, 0.785, 0.956
+     - 979, 0.785, 0.925
+     - 0.940
+     - 0.47
    * - 200 to 300
-     - 678, 0.808, 0.952
-     - 381, 0.684, 0.903
-     - 0.976
-     - 0.47
-   * - 300 to 500
-     - 55, 0.818, 0.918
-     - 715, 0.758, 0.982
-     - 0.984
+     - 672, 0.800, 0.950
+     - 656, 0.803, 0.922
+     - 0.978
      - 0.51
+   * - 300 to 500
+     - 55, 0.816, 0.944
+     - 593, 0.828, 0.934
+     - 0.986
+     - 0.49
    * - 500 and more
-     - 10, 0.929, 1.041
-     - 134, 0.886, 1.054
+     - 10, 0.889, 0.990
+     - 116, 0.839, 0.972
      - 0.989
-     - 0.47
+     - 0.49
 
-The nets of both levels spread alike, by about 30% between the 10th percentile and
-the median. The top's long nets are routed within 1.6% of their estimated length, so
-what the estimate misses on them is capacitance per um, not length. About half of
-OpenRCX's capacitance is coupling to neighbours, and on the pixel input repeater
-nets, which run side by side at the minimum pitch, it is 85%. A per-layer table gives
-every net its layer's mean, so a path made of such nets reads low. The tile's 200 worst
-paths are SRAM reads and bank updates, whose delay is mostly the macro's and the
-cells', and they stay within 7.4%. The top's worst paths are long wires and deep
-logic, where the spread shows. The top's table, measured again on R20, differs from
-R17's by at most 1% a layer, so a new measurement would not change this.
+The nets of both levels still spread by about 15 to 20% between the 10th percentile
+and the median. On R22's top the 10th percentiles were 0.684 to 0.886; the fit to the
+estimate's lengths and the channel tracks raised them to 0.785 to 0.839. About half of
+OpenRCX's capacitance is coupling to neighbours, and a per-layer table gives every net
+its layer's mean, so a path made of nets from the low tail still reads short. The
+tile's 200 worst paths are SRAM reads and bank updates, whose delay is mostly the
+macro's and the cells', and they stay within 7.1%. The top's worst paths are long
+wires and deep logic, where the spread shows.
 
 .. list-table:: Margins, endpoints that met the margin after global routing and fail at the end
    :header-rows: 1
 
    * - Check and mode
-     - Tile, R22
-     - Top, R22
+     - Tile, R29
+     - Top, R29
    * - Setup at slow, func (margin 0.20 ns)
-     - 0 of 5,164 (worst move -0.472 ns, worst final +0.110 ns)
-     - 0 of 4,725 (worst move -0.574 ns, worst final +0.216 ns)
+     - 0 of 5,164 (worst move -0.381 ns, worst final +0.126 ns)
+     - 0 of 4,725 (worst move -0.565 ns, worst final +0.306 ns)
    * - Setup at slow, shift
      - 0 of 5,164
      - 0 of 4,727
    * - Hold at fast, func (margin 0.06 ns)
-     - 0 of 5,164 (worst move -0.073 ns, worst final +0.043 ns)
-     - 0 of 4,712 (worst move -0.086 ns, worst final +0.036 ns)
+     - 0 of 5,164 (worst move -0.073 ns, worst final +0.036 ns)
+     - 0 of 4,712 (worst move -0.072 ns, worst final +0.071 ns)
    * - Hold at fast, shift
      - 0 of 5,164
      - 0 of 4,410
@@ -391,11 +470,12 @@ endpoint: the packet decoder's commit paths to ``cfg_data`` and ``config_active`
 lost 0.5 to 0.73 ns from the global route estimate to the extracted layout, and
 ``cfg_data[10]`` went from +0.291 to -0.282 ns. Those paths are deep (about 19 cells
 with two fanout trees), and their cells sit on both sides of a strap row of the spine
-where upright tracks are scarce, so detailed routing detours them. The top now
-repairs setup to 0.75 ns at global routing (a tightening for the top alone, trial run
-R20), the commit paths start the route with at least +0.79 ns, and the worst of them
-ends at +0.216 ns. The margin check still judges the set-up's 0.20 ns. The timing ECO
-found nothing to repair on either level.
+where upright tracks are scarce, so detailed routing detours them. The top repairs
+setup to 0.75 ns at global routing (a tightening for the top alone, trial run R20),
+and in R29 the worst of them, ``config_active``, went from +0.871 to +0.306 ns. The
+margin check still judges the set-up's 0.20 ns. The timing ECO found nothing to
+repair on either level.
+
 
 The setup margin after global routing is 0.20 ns. It covers what single endpoints lose
 in detailed routing on the tile (up to 0.33 ns, on endpoints that started with more

@@ -135,20 +135,21 @@ from ``scan_in[8]`` that the top's sign-off passes.
 Figures of the signed-off runs
 ------------------------------
 
-Run R22 (both levels from a clean checkout of commit 12d26f0):
+Run R29 (both levels from a clean checkout of commit 683954b):
 
 ::
 
     corner mode    setup WNS  setup TNS  hold WNS  hold TNS  edge setup  edge hold  result
-    slow   func        0.108      0.000     0.188     0.000       0.778      0.725  pass
-    slow   shift       5.167      0.000     0.188     0.000      25.758      0.725  pass
-    fast   func        4.343      0.000     0.049     0.000       3.778      0.267  pass
-    fast   shift       6.434      0.000     0.049     0.000      28.324      0.267  pass
+    slow   func        0.126      0.000     0.172     0.000       0.883      0.677  pass
+    slow   shift       5.104      0.000     0.172     0.000      26.408      0.677  pass
+    fast   func        4.360      0.000     0.048     0.000       3.996      0.258  pass
+    fast   shift       6.413      0.000     0.048     0.000      28.542      0.258  pass
 
     Worst path from an input or to an output port (ns), reported and not judged
-    slow   func   setup    1.212  hold    0.266
-    fast   func   setup    3.690  hold    0.042
+    slow   func   setup    1.862  hold    0.253
+    fast   func   setup    3.672  hold    0.042
 
+Run R22 (commit 12d26f0) gave +0.108 ns setup and +0.049 ns hold between registers.
 Run R18 (commit 973fada) gave +0.079 ns setup and +0.054 ns hold between registers.
 Runs R14 (tile) and R15 (top) gave +0.091 ns setup and +0.022 ns hold between
 registers on commit f91268d's flow.

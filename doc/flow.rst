@@ -166,9 +166,25 @@ A level can add to the set-up in its own settings, and only to tighten it:
 
 - The top reads a layer RC table of its own (``flow/moorhen_hist/layer_rc.tsv``),
   measured on the routed top by the same method. Its buses run side by side through
-  the spine, and OpenRCX gives them 12 to 23% more capacitance per um than the tile's
+  the spine, and OpenRCX gives them 9 to 24% more capacitance per um than the tile's
   wires. The generator writes it as ``layer_rc_moorhen_hist.tcl`` and stops if any
   value is below the set-up's (``make check-setup-broken``).
+- The top's flow constraints (``flow/moorhen_hist/flow.sdc``) limit transitions to
+  0.75 ns, about a tenth of the clock period, against the Liberty's 2.5 ns. In trial
+  run R25 a ``sg13g2_nor3_1`` drove a payload clock gate's 63 fF enable net at 1.25 ns,
+  and that one stage made 0.19 ns of its path's 0.33 ns difference between the
+  estimate and the extraction. The mode constraints that sign-off reads keep the
+  Liberty limits.
+- The top keeps every third track of Metal3 and Metal5 free in the channels between
+  the tiles of a side during detailed routing (``flow/moorhen_hist/channel_tracks.tcl``
+  as ``PRE_DETAIL_ROUTE_TCL``, removed again by ``channel_tracks_release.tcl`` as
+  ``POST_DETAIL_ROUTE_TCL``). About 76 nets cross the west channel on 71 tracks of
+  each layer (Metal3 and Metal5), packed at the minimum pitch, and the estimate of a
+  net's capacitance over OpenRCX's was by median 0.79 with two neighbours, 1.02 with
+  one and 1.29 with none (run R22). With the blockages no net has more than one
+  neighbour, except within 1 um of the channel's cells, whose pin access keeps every
+  track. The blockages never reach the routed database, so the timing ECO routes
+  without them.
 - The top keeps ``sg13g2_buf_1`` out of repair (``DONT_USE_CELLS +=`` and
   ``MIN_BUF_CELL_AND_PORTS``), because such buffers on the spine's high-fanout nets
   lost most between the estimate and sign-off in run R10.
@@ -295,12 +311,13 @@ hook of Moorhen-HIST is a starting point for your own.
      - ``flow/scripts/post_global_route.tcl``
      - The estimate that the repair used, as SPEF per corner and each net's length by
        layer, for the correlation and margin checks
-   * - ``POST_TAPCELL_TCL``, ``PRE_RESIZE_TCL``, ``PRE_DETAIL_PLACE_TCL``, ``PRE_CTS_TCL``
-     - ``root_gates.tcl``, ``channels.tcl``, ``channel_fence.tcl``, ``lift_fence.tcl``
-       of the top
+   * - ``POST_TAPCELL_TCL``, ``PRE_RESIZE_TCL``, ``PRE_DETAIL_PLACE_TCL``, ``PRE_CTS_TCL``,
+       ``PRE_DETAIL_ROUTE_TCL``, ``POST_DETAIL_ROUTE_TCL``
+     - ``root_gates.tcl``, ``channels.tcl``, ``channel_fence.tcl``, ``lift_fence.tcl``,
+       ``channel_tracks.tcl``, ``channel_tracks_release.tcl`` of the top
      - Hooks that only the top of Moorhen-HIST needs: root clock gates beside the
-       tiles' clock pins, and the channels between the tiles that carry only
-       repeaters
+       tiles' clock pins, the channels between the tiles that carry only repeaters,
+       and the free tracks in those channels during detailed routing
 
 A level with hardened blocks inside names their views in its settings
 (``ADDITIONAL_LEFS``, ``ADDITIONAL_*_LIBS`` and ``ADDITIONAL_GDS``, as the top does with
@@ -434,39 +451,40 @@ own checks are not included.
    :header-rows: 1
 
    * - Stage
-     - ``hist_tile``, run R22 (8 threads)
-     - ``moorhen_hist``, run R22 (8 threads)
+     - ``hist_tile``, run R29 (8 threads)
+     - ``moorhen_hist``, run R29 (8 threads)
    * - Synthesis
      - 19 s
      - 4 s
    * - Floorplan, macros, scan flops, power grid
-     - 8 s
+     - 9 s
      - 4 s
    * - Placement and scan stitching
-     - 1 min 14 s
-     - 29 s
+     - 1 min 32 s
+     - 51 s
    * - Clock tree and repair
-     - 47 s
-     - 23 s
+     - 1 min 14 s
+     - 22 s
    * - Global route and repair
-     - 1 min 40 s
-     - 1 min 23 s
+     - 2 min 33 s
+     - 1 min 41 s
    * - Detailed route
-     - 5 min 49 s
-     - 12 min 12 s
+     - 6 min 25 s
+     - 15 min 09 s
    * - Fill, final report, GDS
-     - 53 s
-     - 31 s
+     - 44 s
+     - 29 s
    * - Whole flow
-     - 10 min 50 s
-     - 15 min 06 s
+     - 12 min 57 s
+     - 18 min 40 s
 
 .. end generated: runtimes
 
-In the same run the timing ECO took 17 s on the tile and 10 s on the top, which both
-met timing at the first check. The tile's views took about 1 min, sign-off about 8 min
+In the same run the timing ECO took 15 s on the tile and 10 s on the top, which both
+met timing at the first check. The tile's views took about 1 min, sign-off 9 to 10 min
 on each level, and the own checks 83 min, of which ``check-handoff-liberty`` and its
-bad input take about an hour. The whole ``make -k signoff`` took 128 min at 8 threads (run R22).
+bad input take about an hour. The whole ``make -k signoff`` took 137 min at 8 threads
+(run R29, with trial runs of 6 threads beside it; R22 alone took 128 min).
 
 Taking a new block through
 --------------------------

@@ -9,8 +9,8 @@ Moorhen-HIST interface, and its design in the Moorhen-HIST specification. This p
 gives what you need to place the block on a chip: its outline and pins, what its
 clocks, resets and ports expect, its scan chains, its power and the views.
 
-The measured figures come from run R22, which built and signed off both levels from a
-clean checkout of commit 12d26f0. Every table
+The measured figures come from run R29, which built and signed off both levels from a
+clean checkout of commit 683954b. Every table
 whose title names a run is written by ``flow/checks/doc_tables.py``, and you can write
 them again from a new run as described in `Regenerating the tables`_.
 
@@ -30,7 +30,7 @@ pins are on the south edge. Each clock pin stands in the middle of its group wit
    :header-rows: 1
 
    * - Figure
-     - Run R22
+     - Run R29
    * - Outline (LEF ``SIZE``)
      - 3,067.20 x 1,530.90 um, 2.004:1
    * - Signal pins
@@ -42,7 +42,7 @@ pins are on the south edge. Each clock pin stands in the middle of its group wit
 
 .. generated: pins
 
-.. list-table:: Signal pins, run R22
+.. list-table:: Signal pins, run R29
    :header-rows: 1
 
    * - Side
@@ -93,7 +93,7 @@ the layer of the pin.
 
 .. generated: obstructions
 
-.. list-table:: Obstructions of the abstract, run R22
+.. list-table:: Obstructions of the abstract, run R29
    :header-rows: 1
 
    * - Layer
@@ -160,7 +160,7 @@ lines.
 
 .. generated: supply
 
-.. list-table:: Supply pin shapes of the abstract, run R22
+.. list-table:: Supply pin shapes of the abstract, run R29
    :header-rows: 1
 
    * - Net
@@ -294,7 +294,7 @@ given in the second table.
 
 .. generated: clock-insertion
 
-.. list-table:: Insertion delay from the clock port, minimum / mean / maximum (spread), run R22
+.. list-table:: Insertion delay from the clock port, minimum / mean / maximum (spread), run R29
    :header-rows: 1
 
    * - Clock
@@ -306,45 +306,45 @@ given in the second table.
    * - ``pix_clk``
      - top registers
      - 1837
-     - 3.775 / 3.970 / 4.182 (0.407)
-     - 2.356 / 2.473 / 2.597 (0.240)
-     - 1.590 / 1.658 / 1.730 (0.140)
+     - 3.770 / 3.986 / 4.230 (0.460)
+     - 2.354 / 2.496 / 2.647 (0.293)
+     - 1.599 / 1.679 / 1.774 (0.176)
    * - ``pix_clk``
      - tile clock pins (``u_tile*/pix_clk``)
      - 4
-     - 1.671 / 1.745 / 1.801 (0.130)
-     - 1.021 / 1.064 / 1.098 (0.077)
-     - 0.649 / 0.670 / 0.691 (0.043)
+     - 1.746 / 1.814 / 1.875 (0.130)
+     - 1.078 / 1.119 / 1.155 (0.077)
+     - 0.684 / 0.710 / 0.731 (0.047)
    * - ``pix_clk``
      - clock gates
      - 40
-     - 1.009 / 3.199 / 3.672 (2.663)
-     - 0.626 / 1.992 / 2.276 (1.650)
-     - 0.410 / 1.338 / 1.518 (1.108)
+     - 1.052 / 3.236 / 3.712 (2.659)
+     - 0.667 / 2.029 / 2.318 (1.651)
+     - 0.444 / 1.369 / 1.556 (1.112)
    * - ``pix_clk``
      - top registers, mean in the sign-off report
      - -
-     - 3.961
-     - 2.473
-     - 1.668
+     - 3.969
+     - 2.496
+     - 1.694
    * - ``mcu_clk``
      - top registers
      - 62
-     - 0.650 / 0.703 / 0.739 (0.089)
-     - 0.411 / 0.442 / 0.466 (0.055)
-     - 0.278 / 0.297 / 0.312 (0.034)
+     - 0.668 / 0.715 / 0.753 (0.085)
+     - 0.420 / 0.449 / 0.473 (0.053)
+     - 0.282 / 0.301 / 0.316 (0.034)
    * - ``mcu_clk``
      - clock gates
      - 2
-     - 0.259 / 0.259 / 0.259 (0.000)
-     - 0.162 / 0.162 / 0.162 (0.000)
-     - 0.109 / 0.109 / 0.109 (0.000)
+     - 0.263 / 0.264 / 0.265 (0.002)
+     - 0.164 / 0.165 / 0.165 (0.001)
+     - 0.110 / 0.110 / 0.111 (0.001)
    * - ``mcu_clk``
      - top registers, mean in the sign-off report
      - -
-     - 0.702
-     - 0.442
-     - 0.298
+     - 0.714
+     - 0.449
+     - 0.302
 
 The sessions in the ``shift`` mode give the same insertion delays within 1 ps.
 
@@ -358,7 +358,7 @@ about 0.5 ns ahead of the tile's registers on purpose (``SRAM_CLOCK_LEAD_NS``).
 
 .. generated: tile-insertion
 
-.. list-table:: Insertion delay inside ``hist_tile`` from its ``pix_clk`` pin, run R22
+.. list-table:: Insertion delay inside ``hist_tile`` from its ``pix_clk`` pin, run R29
    :header-rows: 1
 
    * - Sinks
@@ -368,19 +368,19 @@ about 0.5 ns ahead of the tile's registers on purpose (``SRAM_CLOCK_LEAD_NS``).
      - fast 1.32 V -40 C (ns)
    * - tile registers
      - 2071
-     - 1.771 / 1.911 / 2.101 (0.330)
-     - 1.103 / 1.185 / 1.300 (0.197)
-     - 0.732 / 0.782 / 0.860 (0.128)
+     - 1.774 / 1.911 / 2.096 (0.322)
+     - 1.105 / 1.185 / 1.297 (0.192)
+     - 0.733 / 0.782 / 0.858 (0.125)
    * - SRAM clock pins
      - 8
-     - 1.365 / 1.423 / 1.462 (0.097)
-     - 0.846 / 0.879 / 0.899 (0.053)
-     - 0.561 / 0.579 / 0.590 (0.029)
+     - 1.363 / 1.424 / 1.460 (0.097)
+     - 0.845 / 0.879 / 0.898 (0.054)
+     - 0.560 / 0.579 / 0.589 (0.029)
    * - clock gates
      - 56
-     - 0.869 / 1.390 / 1.660 (0.791)
-     - 0.534 / 0.858 / 1.024 (0.490)
-     - 0.346 / 0.565 / 0.675 (0.329)
+     - 0.869 / 1.389 / 1.655 (0.786)
+     - 0.534 / 0.858 / 1.021 (0.487)
+     - 0.346 / 0.565 / 0.674 (0.328)
 
 .. end generated: tile-insertion
 
@@ -543,7 +543,7 @@ judges the same paths at slow and fast with its own extraction.
 
 .. generated: clock-references
 
-.. list-table:: Register that the port budgets count from, and its clock arrival, run R22
+.. list-table:: Register that the port budgets count from, and its clock arrival, run R29
    :header-rows: 1
 
    * - Clock
@@ -553,20 +553,20 @@ judges the same paths at slow and fast with its own extraction.
      - fast 1.32 V -40 C
    * - ``pix_clk``
      - func and shift
-     - ``u_packet_decoder/g_payload[3].value[6]$_DFF_P_/CLK`` at 3.972 ns
-     - ``u_stream_broadcast/g_tile[0].y[2]$_DFF_P_/CLK`` at 2.473 ns
-     - ``u_packet_decoder/entry_word[182]$_DFF_P_/CLK`` at 1.658 ns
+     - ``u_packet_decoder/entry_word[158]$_DFF_P_/CLK`` at 3.986 ns
+     - ``u_stream_broadcast/g_stage[1].data0[13]$_DFF_P_/CLK`` at 2.496 ns
+     - ``u_stream_broadcast/g_stage[1].data0[1]$_DFF_P_/CLK`` at 1.679 ns
    * - ``mcu_clk``
      - func and shift
-     - ``u_read_channel/mcu_irq$_DFFE_PN0P_/CLK`` at 0.680 ns
-     - ``u_read_channel/mcu_irq$_DFFE_PN0P_/CLK`` at 0.426 ns
-     - ``u_read_channel/u_ready_sync/stage1$_DFF_PN0_/CLK`` at 0.290 ns
+     - ``u_read_channel/u_ready_sync/stage1$_DFF_PN0_/CLK`` at 0.684 ns
+     - ``u_read_channel/mcu_rsp_data[25]$_DFF_PN0_/CLK`` at 0.469 ns
+     - ``u_read_channel/u_ready_sync/stage1$_DFF_PN0_/CLK`` at 0.292 ns
 
 .. end generated: clock-references
 
 .. generated: ports-func
 
-.. list-table:: Worst port slack in ``func``, run R22
+.. list-table:: Worst port slack in ``func``, run R29
    :header-rows: 1
 
    * - Interface
@@ -576,75 +576,75 @@ judges the same paths at slow and fast with its own extraction.
      - fast (ns)
    * - Pixel stream inputs (``pix_``)
      - setup
-     - 2.050
-     - 2.978
+     - 2.131
+     - 3.003
      - 3.512
    * - Pixel stream inputs (``pix_``)
      - hold
-     - 0.663
-     - 0.383
-     - 0.203
+     - 0.723
+     - 0.437
+     - 0.247
    * - Packet inputs (``pkt_``)
      - setup
-     - 2.542
-     - 3.309
-     - 3.737
+     - 2.509
+     - 3.238
+     - 3.677
    * - Packet inputs (``pkt_``)
      - hold
-     - 0.707
-     - 0.411
-     - 0.222
+     - 0.763
+     - 0.463
+     - 0.263
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - setup
-     - 7.849
-     - 8.449
-     - 8.786
+     - 7.589
+     - 8.237
+     - 8.674
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - hold
-     - 0.266
-     - 0.146
-     - 0.078
+     - 0.253
+     - 0.179
+     - 0.076
    * - Read responses and interrupt (``mcu_``)
      - setup
-     - 8.683
-     - 8.956
-     - 9.120
+     - 8.626
+     - 8.968
+     - 9.102
    * - Read responses and interrupt (``mcu_``)
      - hold
-     - 0.461
-     - 0.268
+     - 0.462
+     - 0.230
      - 0.158
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - setup
-     - 2.565
-     - 3.563
-     - 4.102
+     - 2.658
+     - 3.605
+     - 4.108
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - hold
-     - 0.598
-     - 0.345
-     - 0.207
+     - 0.552
+     - 0.314
+     - 0.186
    * - Scan outputs (``scan_out``)
      - setup
-     - 1.501
-     - 3.042
-     - 3.961
+     - 2.128
+     - 3.408
+     - 4.155
    * - Scan outputs (``scan_out``)
      - hold
-     - 1.130
-     - 0.651
-     - 0.392
+     - 1.022
+     - 0.605
+     - 0.368
    * - Reset ports (bound by ``set_max_delay``)
      - setup
-     - 1.707
-     - 3.837
-     - 5.003
+     - 1.823
+     - 3.875
+     - 5.000
 
 .. end generated: ports-func
 
 .. generated: ports-shift
 
-.. list-table:: Worst port slack in ``shift``, run R22
+.. list-table:: Worst port slack in ``shift``, run R29
    :header-rows: 1
 
    * - Interface
@@ -654,69 +654,69 @@ judges the same paths at slow and fast with its own extraction.
      - fast (ns)
    * - Pixel stream inputs (``pix_``)
      - setup
-     - 27.378
-     - 28.306
+     - 27.458
+     - 28.331
      - 28.840
    * - Pixel stream inputs (``pix_``)
      - hold
-     - 0.663
-     - 0.383
-     - 0.203
+     - 0.723
+     - 0.437
+     - 0.247
    * - Packet inputs (``pkt_``)
      - setup
-     - 27.870
-     - 28.637
-     - 29.065
+     - 27.837
+     - 28.566
+     - 29.005
    * - Packet inputs (``pkt_``)
      - hold
-     - 0.707
-     - 0.411
-     - 0.222
+     - 0.763
+     - 0.463
+     - 0.263
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - setup
-     - 27.849
-     - 28.449
-     - 28.786
+     - 27.589
+     - 28.237
+     - 28.674
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - hold
-     - 0.266
-     - 0.146
-     - 0.078
+     - 0.253
+     - 0.179
+     - 0.076
    * - Read responses and interrupt (``mcu_``)
      - setup
-     - 28.683
-     - 28.956
-     - 29.120
+     - 28.626
+     - 28.968
+     - 29.102
    * - Read responses and interrupt (``mcu_``)
      - hold
-     - 0.461
-     - 0.267
+     - 0.462
+     - 0.230
      - 0.158
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - setup
-     - 27.111
-     - 28.109
-     - 28.648
+     - 27.204
+     - 28.151
+     - 28.654
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - hold
-     - 0.598
-     - 0.345
-     - 0.207
+     - 0.552
+     - 0.314
+     - 0.186
    * - Scan outputs (``scan_out``)
      - setup
-     - 26.047
-     - 27.588
-     - 28.507
+     - 26.674
+     - 27.954
+     - 28.701
    * - Scan outputs (``scan_out``)
      - hold
-     - 1.130
-     - 0.651
-     - 0.392
+     - 1.023
+     - 0.605
+     - 0.368
    * - Reset ports (bound by ``set_max_delay``)
      - setup
-     - 31.238
-     - 34.671
-     - 36.554
+     - 31.319
+     - 34.649
+     - 36.490
 
 .. end generated: ports-shift
 
@@ -841,33 +841,33 @@ the idle power check. Size your supply with margin over the workload figure.
      - Basis
      - Source
    * - Whole block on the workload
-     - 81.20 mW (67.7 mA at 1.2 V)
+     - 81.47 mW (67.9 mA at 1.2 V)
      - estimate, typical corner
-     - top sign-off, run R22
+     - top sign-off, run R29
    * - Four tiles, counted as sign-off counts them
-     - 68.67 mW
+     - 68.66 mW
      - estimate, typical corner
-     - top sign-off, run R22
+     - top sign-off, run R29
    * - Top's own cells
-     - 12.53 mW
+     - 12.80 mW
      - estimate, typical corner
-     - top sign-off, run R22
+     - top sign-off, run R29
    * - One tile
      - 17.17 mW, of which SRAMs 5.10 mW
      - estimate, typical corner, SRAM power from the typical model
-     - tile sign-off, run R22
+     - tile sign-off, run R29
    * - Leakage, top's own cells
-     - 3.23 uW
+     - 3.49 uW
      - estimate, typical corner
-     - top sign-off, run R22
+     - top sign-off, run R29
    * - Standard cells on the workload, top and four tiles
-     - 84.55 mW
+     - 84.94 mW
      - estimate, typical corner
-     - ``make check-idle-power`` on runs R22 and R22
+     - ``make check-idle-power`` on runs R29 and R29
    * - Standard cells in idle (clock running, no valid pixels)
-     - 5.87 mW (6.94% of the workload)
+     - 5.94 mW (7.00% of the workload)
      - estimate, typical corner
-     - ``make check-idle-power`` on runs R22 and R22
+     - ``make check-idle-power`` on runs R29 and R29
 
 .. end generated: power
 
@@ -884,20 +884,20 @@ so a later run of the block may use more of it than these figures show.
    :header-rows: 1
 
    * - Rail
-     - Tile, run R22
-     - Top, run R22
+     - Tile, run R29
+     - Top, run R29
      - Block
      - Left to the chip
    * - ``VDD``
      - 0.026% (0.31 mV) of 2%
-     - 0.069% (0.83 mV) of 1%
-     - 0.095% (1.14 mV)
-     - 2.90% (34.9 mV)
+     - 0.062% (0.75 mV) of 1%
+     - 0.088% (1.06 mV)
+     - 2.91% (34.9 mV)
    * - ``VSS``
-     - 0.026% (0.31 mV) of 2%
-     - 0.057% (0.69 mV) of 1%
-     - 0.083% (1.00 mV)
-     - 2.92% (35.0 mV)
+     - 0.026% (0.32 mV) of 2%
+     - 0.052% (0.62 mV) of 1%
+     - 0.078% (0.94 mV)
+     - 2.92% (35.1 mV)
 
 .. end generated: ir
 
@@ -969,8 +969,11 @@ model are copies of the views that the top was built and signed off with
    * - ``hist_tile_slow.lib``, ``hist_tile_typ.lib``, ``hist_tile_fast.lib``
      - against the tile's extracted timing by ``check-handoff-liberty``. The setup
        and hold arcs carry the tile's derates, which ``write_timing_model`` leaves
-       out. Every figure matches within 10 ps or 1% at every corner in R22: the worst
-       clock-to-output is 20.3 ps (0.8%) short at slow on read_data[3] at 0.30 pF.
+       out. In R29 every figure matches within 10 ps or 1% at slow and typical (the
+       worst clock-to-output is 21.0 ps, 0.8%, short at slow on read_data[3] at
+       0.30 pF), and one of 1,000 at fast does not: read_data[3] falling at 0.30 pF,
+       16.9 ps short against 16.8 ps allowed (R22 passed at every corner, worst
+       20.3 ps at slow).
        Each output is driven at its pin by its port buffer (``sg13g2_buf_1``), and
        the output tables end at 0.30 pF, the range of that cell's own tables. A load
        above 0.30 pF is extrapolated by the reader's timer and is not checked. In
@@ -998,10 +1001,10 @@ hand-off views, both sign-off reports and the own checks first, then run:
 .. code-block:: sh
 
    make clock-report
-   make doc-tables TILE_RUN=R22 TOP_RUN=R22
+   make doc-tables TILE_RUN=R29 TOP_RUN=R29
 
 with the names of the new runs. The tables on this page were written so from the
-build folder of run R22 (``BUILD=...`` and ``INTEGRATION_OUT=...`` on the command line).
+build folder of run R29 (``BUILD=...`` and ``INTEGRATION_OUT=...`` on the command line).
 
 ``clock-report`` runs nine OpenROAD sessions (the top in both modes and the tile in
 ``func``, at each corner, about 10 s each for the top and 30 s for the tile at 2

@@ -61,3 +61,12 @@ r22,2026-12-25,12d26f0,moorhen_hist,signoff,0.224,0,0.052,0,0,211775,r22_clean_s
 r22,2026-12-25,12d26f0,moorhen_hist,margins (own),0.216,0,0.036,,,,r22_clean_signoff.rst
 r24,2026-12-26,4294553,hist_tile,signoff --release,0.114,0,0.055,0,0,328704,r24_release.rst
 r24,2026-12-26,4294553,moorhen_hist,signoff --release,0.224,0,0.052,0,0,211775,r24_release.rst
+r25,2026-12-26,2eab3ba,moorhen_hist,global route (trial),0.72,,0.06,,0,,r25_channel_tracks.rst
+r26,2026-12-26,2eab3ba,moorhen_hist,global route (trial),0.77,,0.06,,0,,r25_channel_tracks.rst
+r27,2026-12-26,2eab3ba,moorhen_hist,global route (trial),-0.17,,0.06,,0,,r25_channel_tracks.rst
+r28,2026-12-26,683954b,moorhen_hist,signoff --only (trial),-0.611,,0.061,,0,218170,r25_channel_tracks.rst
+r29,2026-12-26,683954b,hist_tile,signoff,0.131,0,0.048,0,0,328662,r29_clean_signoff.rst
+r29,2026-12-26,683954b,moorhen_hist,signoff --record,0.313,0,0.068,0,0,219540,r29_clean_signoff.rst
+r29,2026-12-26,683954b,hist_tile,margins (own),0.126,0,0.036,,,,r29_clean_signoff.rst
+r29,2026-12-26,683954b,moorhen_hist,margins (own),0.306,0,0.071,,,,r29_clean_signoff.rst
+r30,2026-12-26,683954b,moorhen_hist,global route (trial),0.43,,0.06,,0,,r25_channel_tracks.rst
