@@ -114,9 +114,12 @@ Open (each in [signoff/pending](signoff/pending) with its figure):
   `scan_in[2]` to the east tile's first chain, reads -14.75%: the channel fence of
   placement moved two of its repeaters from the spine's east edge into the south and
   east channels, which left 684 um between them, and that net is routed with twice
-  the estimate's vias ([doc/correlation.rst](doc/correlation.rst), Results). The
-  estimate's per-net capacitance still spreads with each net's neighbours, which a
-  per-layer table can't carry.
+  the estimate's vias ([doc/correlation.rst](doc/correlation.rst), Results). Trial
+  R30 kept repeaters at the spine's edge out of that fence: the scan path came to
+  -5.42%, and a root gate's enable path went to -12.31% (runs/r25_channel_tracks.rst;
+  the change is not committed). The estimate's per-net capacitance still spreads with
+  each net's neighbours, which a per-layer table can't carry, so single paths of long
+  nets keep landing just past 10%.
 - The strict form of the kit's antenna deck finds 2 nets across the tile edge on R29's
   top GDS, at cumulative ratios of 200.5 and 219.1 against 200 (`make
   check-antenna-strict`). Sign-off's antenna check passes. R22's layout had none.
