@@ -80,5 +80,93 @@ log_cmd repair_timing -setup {*}$margin -sequence $::env(SETUP_SEQUENCE_NO_BUFFE
 report_worst_slack -max
 report_tns
 
+# Fix each output port's driver in the row of its pin, at the core's edge.
+# Legalization had moved the tile's drivers up to 36 um from their pins in
+# R29, since the pins stand up to five to a row. The route to a pin in
+# another row then climbs to Metal4, and read_data[3]'s driver reached its
+# Metal3 pin over three vias and 23 um of wire (79 ohm at the fast
+# corner), which the view's clock-to-output tables leave out: at 0.30 pF
+# the fast view read 16.9 ps under the timer (check-handoff-liberty). In
+# the pin's row the route needs two vias and a few um of Metal3.
+proc fix_output_drivers_in_pin_rows {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set taken [dict create]
+  set fixed 0
+  set worst 0.0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] != 1 } {
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    if { ![$iterm isOutputSignal] || [$inst isFixed] } {
+      continue
+    }
+    # Pins on the west and east edges only
+    set pin [$bterm getBBox]
+    set px [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+    set py [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+    if { $px > [$core xMin] && $px < [$core xMax] } {
+      continue
+    }
+    set from_east [expr { $px >= [$core xMax] }]
+    set row "NULL"
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if { $py >= [$box yMin] && $py < [$box yMax]
+           && ($from_east ? [$box xMax] == [$core xMax] : [$box xMin] == [$core xMin]) } {
+        set row $candidate
+        break
+      }
+    }
+    if { $row == "NULL" } {
+      continue
+    }
+    # From the row's end at the pin, step inward past the drivers already
+    # fixed in that row
+    set box [$row getBBox]
+    set site_width [$row getSpacing]
+    set width [[$inst getMaster] getWidth]
+    set step 0
+    while { 1 } {
+      if { $from_east } {
+        set x [expr { [$box xMin] + (([$box xMax] - [$box xMin] - $width) / $site_width - $step) * $site_width }]
+      } else {
+        set x [expr { [$box xMin] + $step * $site_width }]
+      }
+      set free 1
+      set spans {}
+      if { [dict exists $taken [$box yMin]] } {
+        set spans [dict get $taken [$box yMin]]
+      }
+      foreach span $spans {
+        lassign $span x1 x2
+        if { $x < $x2 && $x + $width > $x1 } {
+          set free 0
+          break
+        }
+      }
+      if { $free } {
+        break
+      }
+      incr step
+    }
+    dict lappend taken [$box yMin] [list $x [expr { $x + $width }]]
+    lassign [$inst getLocation] x0 y0
+    set worst [expr { max($worst, (abs($x - $x0) + abs([$box yMin] - $y0)) / double([$block getDbUnitsPerMicron])) }]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+  puts [format "place_repair: %d output drivers fixed in the rows of their pins, the furthest moved by %.1f um" $fixed $worst]
+}
+fix_output_drivers_in_pin_rows
+
 # Connect the supply pins of the cells that repair added
 global_connect
