@@ -9,6 +9,14 @@ repair_timing_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# Repair antennas again with a ratio margin of 20%. The stage's own repair
+# takes the limit as it stands, and in R29 the kit's antenna deck in its
+# strict form (check-antenna-strict) read 200.5 against 200 on a net
+# whose gates reached their driver only by a Metal5 hop; the two counts
+# differ in gate area and in the routes that detailed routing takes.
+repair_antennas -ratio_margin 20 -iterations 5
+check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_final.log
 estimate_parasitics -global_routing
 report_worst_slack -max
