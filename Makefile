@@ -110,7 +110,7 @@ $(1)_FLOORPLAN_INPUTS = $$($(1)_STAMPS)/synth.sha $$(addprefix $(ROOT)/flow/$(1)
   $(SCRIPTS)/make_tracks.tcl $(SCRIPTS)/fastroute.tcl $(SCRIPTS)/scan_replace.tcl $(SCRIPTS)/tapcell.tcl \
   $(SCRIPTS)/cell_area.tcl
 $(1)_PLACE_INPUTS = $$($(1)_STAMPS)/floorplan.sha $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/clock_source.tcl \
-  $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/rebuffer_chains.tcl $$(wildcard $(ROOT)/flow/$(1)/channels.tcl $(ROOT)/flow/$(1)/channel_fence.tcl)
+  $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/rebuffer_chains.tcl $$(wildcard $(ROOT)/flow/$(1)/channels.tcl $(ROOT)/flow/$(1)/root_enables.tcl $(ROOT)/flow/$(1)/channel_fence.tcl)
 $(1)_CTS_INPUTS = $$($(1)_STAMPS)/place.sha $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/early_clock.tcl $$(wildcard $(ROOT)/flow/$(1)/lift_fence.tcl)
 $(1)_ROUTE_INPUTS = $$($(1)_STAMPS)/cts.sha $(SCRIPTS)/pre_global_route.tcl $(SCRIPTS)/post_global_route.tcl \
   $(SCRIPTS)/estimate_lengths.tcl $$(wildcard $(ROOT)/flow/$(1)/tile_antennas.tcl $(ROOT)/flow/$(1)/channel_tracks*.tcl)

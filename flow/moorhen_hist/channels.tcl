@@ -72,3 +72,5 @@ puts "channels: $returned port buffers placed beside their pins"
 foreach blockage [$block getBlockages] {
   $blockage setSoft
 }
+
+source $::env(FLOW_DIR)/moorhen_hist/root_enables.tcl
