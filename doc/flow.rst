@@ -201,11 +201,19 @@ the whole load but not the wire from the driver to the pin. In run R18 the tile'
 repeaters drove 11 outputs over 168 to 211 um, and its views read up to 30.6 ps less
 than the timer at 1.17 pF. The drivers at the pins are the port buffers
 (``sg13g2_buf_1``), so the views' output tables now end at 0.30 pF, the range of that
-cell's tables.
+cell's tables. After the repair, each driver of an output on the west or east edge is
+fixed (FIRM) in the row of its pin at the core's edge. Legalization had left the tile's
+drivers up to 36 um from their pins (run R29), so that a route to a pin in another row
+climbed to Metal4: read_data[3] reached its pin over 79 ohm at the fast corner, and the
+fast view read 16.9 ps under the timer at 0.30 pF. Fixed in their rows, the drivers
+moved 4.9 um at most, and the worst figure at fast was -8.2 ps (run R31,
+runs/r31_trials.rst).
 
 The global route stage of every level ends in ``flow/scripts/post_global_route.tcl``.
 It repairs timing once more after the stage's last incremental routes and its antenna
-repair, then writes the estimate of each corner (``5_1_grt_slow.spef``,
+repair, repairs antennas again with a ratio margin of 20% (``repair_antennas
+-ratio_margin 20``; in run R29 the strict form of the kit's antenna deck read 200.5 on
+a net that OpenROAD's check passed), then writes the estimate of each corner (``5_1_grt_slow.spef``,
 ``5_1_grt_fast.spef``) and each net's estimated length by layer
 (``5_1_grt_lengths.tsv``), which the correlation and margin checks read.
 
@@ -316,8 +324,16 @@ hook of Moorhen-HIST is a starting point for your own.
      - ``root_gates.tcl``, ``channels.tcl``, ``channel_fence.tcl``, ``lift_fence.tcl``,
        ``channel_tracks.tcl``, ``channel_tracks_release.tcl`` of the top
      - Hooks that only the top of Moorhen-HIST needs: root clock gates beside the
-       tiles' clock pins, the channels between the tiles that carry only repeaters,
-       and the free tracks in those channels during detailed routing
+       tiles' clock pins, and their enable registers moved beside them after global
+       placement (``root_enables.tcl``, sourced by ``channels.tcl``); the channels
+       between the tiles that carry only repeaters, with a fence that leaves out the
+       repeaters nearer the spine's edge than the channel; and the free tracks in
+       those channels during detailed routing
+   * - ``PRE_GLOBAL_ROUTE_TCL`` of the top
+     - ``tile_antennas.tcl``
+     - A diode beside each tile input, fixed at a free site of the pin's row at the
+       tile's edge, and one beside each gate that a tile output drives; the spine's
+       cells are legalized around them
 
 A level with hardened blocks inside names their views in its settings
 (``ADDITIONAL_LEFS``, ``ADDITIONAL_*_LIBS`` and ``ADDITIONAL_GDS``, as the top does with

@@ -170,3 +170,27 @@ their long Metal4 nets run in the sparse strip beside the tiles, where OpenRCX r
 coupling decides the path's error, estimated high (R31b, R32, R33) or low (R33's
 scan_in[3]). A per-layer table can't carry that spread; not tried is a change to the
 scan ports' positions or to these nets' wiring.
+
+R35: the enable registers fixed beside their gates
+--------------------------------------------------
+
+The clean-checkout run R34 (commit 8ae39c9, runs/r34_clean_signoff.rst) moved the
+registers and inverters beside their gates, but left them to legalization, and the
+tile-edge diodes, fixed in the same rows when global routing starts, pushed them away:
+g_tile[3]'s inverter stood 90 um from its gate and g_tile[2]'s 96 um, and their enable
+paths read -14.35% and -14.08% in R34's ``check-rc-correlation-top``. The commit that
+adds this section fixes them (FIRM) beside the gate, in the gate's row and orientation,
+so that the diodes' legalization goes round them.
+
+R35 ran the top from R34's floorplan, synthesis and tile views (``/var/cache/moorhen-hist/t35``,
+6 threads), with that change::
+
+    total net capacitance (pF)                        164.25      166.10    -1.11%      5%  pass
+    data path delay (ns), worst of 200 paths           0.600       0.661    -9.17%     10%  pass
+    paths over the limit                                   0
+    -9.17  scan_in[0] to u_tile0/scan_in[0]
+    -7.65  pix_data0[2] to u_pixel_input/input_data0[2]
+
+No root gate's enable path is among the 200 worst. This is one layout: the scan input
+paths still depend on single nets' coupling (R33), and the change has not been through
+a clean-checkout run.

@@ -8,7 +8,10 @@
 # -12.44%, after -12.31% in R30): a weak driver on a long net is where the
 # global route estimate and the extraction part most. The register's
 # inputs then carry the distance, from stronger drivers that repair may
-# buffer.
+# buffer. They are fixed there, in the gate's row: in R34 the inverter of
+# g_tile[3], left to legalization, was pushed 90 um from the gate when the
+# tile-edge diodes went in (tile_antennas.tcl), and that enable path read
+# -14.35%.
 set block [ord::get_db_block]
 set moved 0
 foreach tile [$block getInsts] {
@@ -62,7 +65,9 @@ foreach tile [$block getInsts] {
   foreach inst $chain {
     set width [[$inst getMaster] getWidth]
     set x [expr { $west_tile ? $x : $x - $width }]
+    $inst setOrient [$gate getOrient]
     $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
     set x [expr { $west_tile ? $x + $width : $x }]
     incr moved
   }
