@@ -361,49 +361,60 @@ the final slack less the global route slack.
 Results
 -------
 
-Run R29 built both levels from a clean checkout with this set-up (``make -k signoff``
-at 8 threads, runs/r29_clean_signoff.rst): both tables fitted to the estimate's
-lengths, the free channel tracks and the top's transition limit. The checks judge the
-flow's own routing, before the timing ECO.
+Run R34 built both levels from a clean checkout with this set-up (``make -k signoff``
+at 8 threads, commit 8ae39c9, runs/r34_clean_signoff.rst): both tables fitted to the
+estimate's lengths, the free channel tracks and the top's transition limit, and since
+R29 the fence rule, the tile-edge diodes fixed at the tile's pins, the root gates'
+enable registers moved beside their gates and the output drivers fixed in their pins'
+rows (runs/r31_trials.rst). The checks judge the flow's own routing, before the
+timing ECO.
 
 .. list-table:: Parasitics correlation at slow
    :header-rows: 1
 
    * - Figure
-     - Tile, R29
+     - Tile, R34
+     - Top, R34
      - Top, R29
-     - Top, R22
      - Target (tile)
    * - Total net capacitance, estimate against OpenRCX
-     - 178.28 against 178.32 pF, -0.03%
+     - 178.14 against 178.24 pF, -0.06%
+     - 167.19 against 169.93 pF, -1.61%
      - 166.82 against 168.15 pF, -0.79%
-     - 154.44 against 158.34 pF, -2.46%
      - 5%
    * - Data path delay, worst of 200 paths
-     - -7.08% (bank update ``sum_value[25]``)
+     - -9.72% (``pix_rst_n`` to a configuration word's clock gate)
+     - -14.35% (a root gate's enable), 3 paths over 10%
      - -14.75% (``scan_in[2]`` to ``u_tile1/scan_in[0]``), 1 path over 10%
-     - -12.94% (pixel input ``input_data0[24]``), 13 paths over 10%
      - 10%
    * - Data path delay, mean and mean of magnitudes
-     - -1.92%, 2.00%
+     - -2.41%, 2.57%
+     - -2.27%, 2.98%
      - -2.32%, 3.30%
-     - -4.08%, 4.82%
      -
 
-Both results of the flow bring-up are met on the routed tile. The top is measured
-the same way and reported. Against R22, the pixel input paths and the packet
-decoder's commit paths all came within 10% (the worst of them at -9.36%, a commit
-path to ``cfg_addr[3]``), and one path is over: the scan input ``scan_in[2]`` to
-the east tile's first chain, 0.72 ns extracted against 0.61 ns estimated. Most of it
-is one two-pin net between two repeaters at the spine's east edge, 684 um apart in y
-at x = 1,621 um (one in the south channel, one in the east channel), more than the
-400 um between repeaters that placement asks for. It is routed over 920 um with 36
-vias where the estimate has 903 um and about 18, so OpenRCX gives it 1,129 ohm against
-758 and its wire delay reads 0.147 against 0.064 ns.
+Both results of the flow bring-up are met on the routed tile; its worst path, a
+reset input's path to a configuration clock gate, came to -9.72% (R29: -7.08% on a
+bank update). The top is measured the same way and reported. Its three paths over
+10% are:
+
+- Two root gates' enable paths, ``g_tile[3]`` at -14.35% and ``g_tile[2]`` at -14.08%.
+  The enable register stood beside its gate, but the inverter between them stood 90
+  and 96 um away: left to legalization, it was pushed off when the tile-edge diodes
+  went in at global routing. Commit 5ccbd35 fixes register and inverter beside the
+  gate, and trial R35, from R34's floorplan with that commit, passed: 0 of 200 paths
+  over, worst -9.17% (``scan_in[0]``), total -1.11%. It has not been through a clean
+  checkout.
+- ``scan_in[2]`` to the east tile's first chain at -11.74%. The scan input paths are
+  short, 0.47 to 0.90 ns, and carry one to three long Metal4 nets each in the strip of
+  the spine beside the tiles. There OpenRCX reads 0.10 to 0.25 fF/um on nets of the
+  same kind against the set-up's 0.18 fF/um, with the neighbours each track happens to
+  have, and these paths have landed between -11.7% and +18.9% in runs R31 to R35. The
+  fence rule removed R29's cause, two repeaters 684 um apart.
 
 The table of each check also breaks the nets of 10 fF and more down by routed length:
 
-.. list-table:: Per-net capacitance, estimate over OpenRCX, run R29
+.. list-table:: Per-net capacitance, estimate over OpenRCX, run R34
    :header-rows: 1
 
    * - Routed length (um)
@@ -412,55 +423,54 @@ The table of each check also breaks the nets of 10 fF and more down by routed le
      - Top: routed over estimated length
      - Top: coupling share
    * - under 100
-     - 1,335, 0.738, 0.911
-     - 1,581, 0.791, 0.969
-     - 0.863
+     - 1,340, 0.733, 0.903
+     - 1,644, 0.794, 0.970
+     - 0.862
      - 0.47
    * - 100 to 200
-     - 3,184, 0.785, 0.956
-     - 979, 0.785, 0.925
-     - 0.940
+     - 3,153, 0.784, 0.959
+     - 997, 0.771, 0.905
+     - 0.944
      - 0.47
    * - 200 to 300
-     - 672, 0.800, 0.950
-     - 656, 0.803, 0.922
-     - 0.978
+     - 684, 0.810, 0.950
+     - 620, 0.788, 0.918
+     - 0.979
      - 0.51
    * - 300 to 500
-     - 55, 0.816, 0.944
-     - 593, 0.828, 0.934
-     - 0.986
-     - 0.49
+     - 56, 0.826, 0.946
+     - 642, 0.813, 0.933
+     - 0.988
+     - 0.51
    * - 500 and more
-     - 10, 0.889, 0.990
-     - 116, 0.839, 0.972
+     - 10, 0.784, 0.946
+     - 112, 0.838, 0.980
      - 0.989
-     - 0.49
+     - 0.48
 
 The nets of both levels still spread by about 15 to 20% between the 10th percentile
-and the median. On R22's top the 10th percentiles were 0.684 to 0.886; the fit to the
-estimate's lengths and the channel tracks raised them to 0.785 to 0.839. About half of
-OpenRCX's capacitance is coupling to neighbours, and a per-layer table gives every net
-its layer's mean, so a path made of nets from the low tail still reads short. The
-tile's 200 worst paths are SRAM reads and bank updates, whose delay is mostly the
-macro's and the cells', and they stay within 7.1%. The top's worst paths are long
-wires and deep logic, where the spread shows.
+and the median. About half of OpenRCX's capacitance is coupling to neighbours, and a
+per-layer table gives every net its layer's mean, so a path made of a few nets from
+either tail reads off by more than its nets' mean. The tile's 200 worst paths are
+SRAM reads, bank updates and reset paths, whose delay is mostly the macro's and the
+cells'. The top's worst paths are long wires and deep logic, and its short scan input
+paths, where one net decides the error.
 
 .. list-table:: Margins, endpoints that met the margin after global routing and fail at the end
    :header-rows: 1
 
    * - Check and mode
-     - Tile, R29
-     - Top, R29
+     - Tile, R34
+     - Top, R34
    * - Setup at slow, func (margin 0.20 ns)
-     - 0 of 5,164 (worst move -0.381 ns, worst final +0.126 ns)
-     - 0 of 4,725 (worst move -0.565 ns, worst final +0.306 ns)
+     - 0 of 5,164 (worst move -0.561 ns, worst final +0.052 ns)
+     - 0 of 4,725 (worst move -0.459 ns, worst final +0.453 ns)
    * - Setup at slow, shift
      - 0 of 5,164
      - 0 of 4,727
    * - Hold at fast, func (margin 0.06 ns)
-     - 0 of 5,164 (worst move -0.073 ns, worst final +0.036 ns)
-     - 0 of 4,712 (worst move -0.072 ns, worst final +0.071 ns)
+     - 0 of 5,164 (worst move -0.076 ns, worst final +0.042 ns)
+     - 0 of 4,712 (worst move -0.059 ns, worst final +0.065 ns)
    * - Hold at fast, shift
      - 0 of 5,164
      - 0 of 4,410
@@ -472,7 +482,7 @@ lost 0.5 to 0.73 ns from the global route estimate to the extracted layout, and
 with two fanout trees), and their cells sit on both sides of a strap row of the spine
 where upright tracks are scarce, so detailed routing detours them. The top repairs
 setup to 0.75 ns at global routing (a tightening for the top alone, trial run R20),
-and in R29 the worst of them, ``config_active``, went from +0.871 to +0.306 ns. The
+and in R34 the worst move, at ``cfg_data[8]``, went from +1.224 to +0.765 ns. The
 margin check still judges the set-up's 0.20 ns. The timing ECO found nothing to
 repair on either level.
 

@@ -135,20 +135,21 @@ from ``scan_in[8]`` that the top's sign-off passes.
 Figures of the signed-off runs
 ------------------------------
 
-Run R29 (both levels from a clean checkout of commit 683954b):
+Run R34 (both levels from a clean checkout of commit 8ae39c9):
 
 ::
 
     corner mode    setup WNS  setup TNS  hold WNS  hold TNS  edge setup  edge hold  result
-    slow   func        0.126      0.000     0.172     0.000       0.883      0.677  pass
-    slow   shift       5.104      0.000     0.172     0.000      26.408      0.677  pass
-    fast   func        4.360      0.000     0.048     0.000       3.996      0.258  pass
-    fast   shift       6.413      0.000     0.048     0.000      28.542      0.258  pass
+    slow   func        0.052      0.000     0.199     0.000       0.805      0.754  pass
+    slow   shift       5.119      0.000     0.199     0.000      26.622      0.754  pass
+    fast   func        4.338      0.000     0.052     0.000       4.100      0.280  pass
+    fast   shift       6.417      0.000     0.052     0.000      28.646      0.280  pass
 
     Worst path from an input or to an output port (ns), reported and not judged
-    slow   func   setup    1.862  hold    0.253
-    fast   func   setup    3.672  hold    0.042
+    slow   func   setup    2.055  hold    0.255
+    fast   func   setup    3.749  hold    0.023
 
+Run R29 (commit 683954b) gave +0.126 ns setup and +0.048 ns hold between registers.
 Run R22 (commit 12d26f0) gave +0.108 ns setup and +0.049 ns hold between registers.
 Run R18 (commit 973fada) gave +0.079 ns setup and +0.054 ns hold between registers.
 Runs R14 (tile) and R15 (top) gave +0.091 ns setup and +0.022 ns hold between

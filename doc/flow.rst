@@ -467,40 +467,41 @@ own checks are not included.
    :header-rows: 1
 
    * - Stage
-     - ``hist_tile``, run R29 (8 threads)
-     - ``moorhen_hist``, run R29 (8 threads)
+     - ``hist_tile``, run R34 (8 threads)
+     - ``moorhen_hist``, run R34 (8 threads)
    * - Synthesis
-     - 19 s
-     - 4 s
+     - 21 s
+     - 5 s
    * - Floorplan, macros, scan flops, power grid
      - 9 s
      - 4 s
    * - Placement and scan stitching
-     - 1 min 32 s
-     - 51 s
+     - 1 min 50 s
+     - 58 s
    * - Clock tree and repair
-     - 1 min 14 s
-     - 22 s
+     - 51 s
+     - 32 s
    * - Global route and repair
-     - 2 min 33 s
-     - 1 min 41 s
+     - 1 min 47 s
+     - 2 min 24 s
    * - Detailed route
-     - 6 min 25 s
-     - 15 min 09 s
+     - 7 min 09 s
+     - 20 min 39 s
    * - Fill, final report, GDS
-     - 44 s
-     - 29 s
+     - 52 s
+     - 33 s
    * - Whole flow
-     - 12 min 57 s
-     - 18 min 40 s
+     - 13 min 00 s
+     - 25 min 16 s
 
 .. end generated: runtimes
 
-In the same run the timing ECO took 15 s on the tile and 10 s on the top, which both
-met timing at the first check. The tile's views took about 1 min, sign-off 9 to 10 min
-on each level, and the own checks 83 min, of which ``check-handoff-liberty`` and its
-bad input take about an hour. The whole ``make -k signoff`` took 137 min at 8 threads
-(run R29, with trial runs of 6 threads beside it; R22 alone took 128 min).
+In the same run the timing ECO met timing at its first check on both levels. The
+tile's views took about 1 min, sign-off 9 to 10 min on each level, and the own checks
+51 min. The whole ``make -k signoff`` took 112 min at 8 threads (run R34, with trial
+runs beside it; R29 took 137 min and R22 128 min). The top's detailed routing took
+20 min 39 s in R34 against 15 min in R29: the stage's antenna repair after detailed
+routing added 8 diodes and routed again.
 
 Taking a new block through
 --------------------------

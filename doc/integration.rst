@@ -30,7 +30,7 @@ pins are on the south edge. Each clock pin stands in the middle of its group wit
    :header-rows: 1
 
    * - Figure
-     - Run R29
+     - Run R34
    * - Outline (LEF ``SIZE``)
      - 3,067.20 x 1,530.90 um, 2.004:1
    * - Signal pins
@@ -42,7 +42,7 @@ pins are on the south edge. Each clock pin stands in the middle of its group wit
 
 .. generated: pins
 
-.. list-table:: Signal pins, run R29
+.. list-table:: Signal pins, run R34
    :header-rows: 1
 
    * - Side
@@ -93,7 +93,7 @@ the layer of the pin.
 
 .. generated: obstructions
 
-.. list-table:: Obstructions of the abstract, run R29
+.. list-table:: Obstructions of the abstract, run R34
    :header-rows: 1
 
    * - Layer
@@ -160,7 +160,7 @@ lines.
 
 .. generated: supply
 
-.. list-table:: Supply pin shapes of the abstract, run R29
+.. list-table:: Supply pin shapes of the abstract, run R34
    :header-rows: 1
 
    * - Net
@@ -294,7 +294,7 @@ given in the second table.
 
 .. generated: clock-insertion
 
-.. list-table:: Insertion delay from the clock port, minimum / mean / maximum (spread), run R29
+.. list-table:: Insertion delay from the clock port, minimum / mean / maximum (spread), run R34
    :header-rows: 1
 
    * - Clock
@@ -306,45 +306,45 @@ given in the second table.
    * - ``pix_clk``
      - top registers
      - 1837
-     - 3.770 / 3.986 / 4.230 (0.460)
-     - 2.354 / 2.496 / 2.647 (0.293)
-     - 1.599 / 1.679 / 1.774 (0.176)
+     - 3.673 / 4.027 / 4.244 (0.571)
+     - 2.305 / 2.527 / 2.664 (0.359)
+     - 1.571 / 1.702 / 1.789 (0.218)
    * - ``pix_clk``
      - tile clock pins (``u_tile*/pix_clk``)
      - 4
-     - 1.746 / 1.814 / 1.875 (0.130)
-     - 1.078 / 1.119 / 1.155 (0.077)
-     - 0.684 / 0.710 / 0.731 (0.047)
+     - 1.720 / 1.788 / 1.835 (0.115)
+     - 1.077 / 1.114 / 1.144 (0.068)
+     - 0.699 / 0.715 / 0.734 (0.035)
    * - ``pix_clk``
      - clock gates
      - 40
-     - 1.052 / 3.236 / 3.712 (2.659)
-     - 0.667 / 2.029 / 2.318 (1.651)
-     - 0.444 / 1.369 / 1.556 (1.112)
+     - 1.111 / 3.265 / 3.727 (2.616)
+     - 0.711 / 2.054 / 2.342 (1.631)
+     - 0.477 / 1.388 / 1.588 (1.111)
    * - ``pix_clk``
      - top registers, mean in the sign-off report
      - -
-     - 3.969
-     - 2.496
-     - 1.694
+     - 4.007
+     - 2.527
+     - 1.722
    * - ``mcu_clk``
      - top registers
      - 62
-     - 0.668 / 0.715 / 0.753 (0.085)
-     - 0.420 / 0.449 / 0.473 (0.053)
-     - 0.282 / 0.301 / 0.316 (0.034)
+     - 0.662 / 0.711 / 0.749 (0.087)
+     - 0.417 / 0.447 / 0.472 (0.055)
+     - 0.281 / 0.300 / 0.315 (0.034)
    * - ``mcu_clk``
      - clock gates
      - 2
-     - 0.263 / 0.264 / 0.265 (0.002)
-     - 0.164 / 0.165 / 0.165 (0.001)
-     - 0.110 / 0.110 / 0.111 (0.001)
+     - 0.264 / 0.264 / 0.264 (0.000)
+     - 0.165 / 0.165 / 0.165 (0.000)
+     - 0.111 / 0.111 / 0.111 (0.000)
    * - ``mcu_clk``
      - top registers, mean in the sign-off report
      - -
-     - 0.714
-     - 0.449
-     - 0.302
+     - 0.710
+     - 0.447
+     - 0.301
 
 The sessions in the ``shift`` mode give the same insertion delays within 1 ps.
 
@@ -358,7 +358,7 @@ about 0.5 ns ahead of the tile's registers on purpose (``SRAM_CLOCK_LEAD_NS``).
 
 .. generated: tile-insertion
 
-.. list-table:: Insertion delay inside ``hist_tile`` from its ``pix_clk`` pin, run R29
+.. list-table:: Insertion delay inside ``hist_tile`` from its ``pix_clk`` pin, run R34
    :header-rows: 1
 
    * - Sinks
@@ -368,19 +368,19 @@ about 0.5 ns ahead of the tile's registers on purpose (``SRAM_CLOCK_LEAD_NS``).
      - fast 1.32 V -40 C (ns)
    * - tile registers
      - 2071
-     - 1.774 / 1.911 / 2.096 (0.322)
-     - 1.105 / 1.185 / 1.297 (0.192)
-     - 0.733 / 0.782 / 0.858 (0.125)
+     - 1.781 / 1.909 / 2.075 (0.295)
+     - 1.104 / 1.184 / 1.284 (0.179)
+     - 0.728 / 0.782 / 0.851 (0.123)
    * - SRAM clock pins
      - 8
-     - 1.363 / 1.424 / 1.460 (0.097)
-     - 0.845 / 0.879 / 0.898 (0.054)
-     - 0.560 / 0.579 / 0.589 (0.029)
+     - 1.374 / 1.425 / 1.463 (0.089)
+     - 0.851 / 0.880 / 0.901 (0.050)
+     - 0.564 / 0.581 / 0.591 (0.027)
    * - clock gates
      - 56
-     - 0.869 / 1.389 / 1.655 (0.786)
-     - 0.534 / 0.858 / 1.021 (0.487)
-     - 0.346 / 0.565 / 0.674 (0.328)
+     - 0.866 / 1.389 / 1.635 (0.769)
+     - 0.532 / 0.858 / 1.010 (0.478)
+     - 0.345 / 0.565 / 0.668 (0.324)
 
 .. end generated: tile-insertion
 
@@ -543,7 +543,7 @@ judges the same paths at slow and fast with its own extraction.
 
 .. generated: clock-references
 
-.. list-table:: Register that the port budgets count from, and its clock arrival, run R29
+.. list-table:: Register that the port budgets count from, and its clock arrival, run R34
    :header-rows: 1
 
    * - Clock
@@ -553,20 +553,20 @@ judges the same paths at slow and fast with its own extraction.
      - fast 1.32 V -40 C
    * - ``pix_clk``
      - func and shift
-     - ``u_packet_decoder/entry_word[158]$_DFF_P_/CLK`` at 3.986 ns
-     - ``u_stream_broadcast/g_stage[1].data0[13]$_DFF_P_/CLK`` at 2.496 ns
-     - ``u_stream_broadcast/g_stage[1].data0[1]$_DFF_P_/CLK`` at 1.679 ns
+     - ``u_packet_decoder/g_entry[1].mask[1]$_DFF_P_/CLK`` at 4.027 ns
+     - ``u_packet_decoder/entry_word[192]$_DFF_P_/CLK`` at 2.527 ns
+     - ``u_packet_decoder/cfg_addr[1]$_DFF_P_/CLK`` at 1.704 ns
    * - ``mcu_clk``
      - func and shift
-     - ``u_read_channel/u_ready_sync/stage1$_DFF_PN0_/CLK`` at 0.684 ns
-     - ``u_read_channel/mcu_rsp_data[25]$_DFF_PN0_/CLK`` at 0.469 ns
-     - ``u_read_channel/u_ready_sync/stage1$_DFF_PN0_/CLK`` at 0.292 ns
+     - ``u_mcu_reset_sync/u_port_sync/q$_DFF_PN0_/CLK`` at 0.682 ns
+     - ``u_read_channel/mcu_rsp_data[6]$_DFF_PN0_/CLK`` at 0.466 ns
+     - ``u_mcu_reset_sync/u_port_sync/q$_DFF_PN0_/CLK`` at 0.291 ns
 
 .. end generated: clock-references
 
 .. generated: ports-func
 
-.. list-table:: Worst port slack in ``func``, run R29
+.. list-table:: Worst port slack in ``func``, run R34
    :header-rows: 1
 
    * - Interface
@@ -576,75 +576,75 @@ judges the same paths at slow and fast with its own extraction.
      - fast (ns)
    * - Pixel stream inputs (``pix_``)
      - setup
-     - 2.131
-     - 3.003
-     - 3.512
+     - 2.243
+     - 3.074
+     - 3.564
    * - Pixel stream inputs (``pix_``)
      - hold
-     - 0.723
-     - 0.437
-     - 0.247
+     - 0.776
+     - 0.472
+     - 0.271
    * - Packet inputs (``pkt_``)
      - setup
-     - 2.509
-     - 3.238
-     - 3.677
+     - 2.382
+     - 3.162
+     - 3.628
    * - Packet inputs (``pkt_``)
      - hold
-     - 0.763
-     - 0.463
-     - 0.263
+     - 0.823
+     - 0.500
+     - 0.289
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - setup
-     - 7.589
-     - 8.237
-     - 8.674
+     - 7.925
+     - 8.449
+     - 8.806
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - hold
-     - 0.253
-     - 0.179
+     - 0.255
+     - 0.177
      - 0.076
    * - Read responses and interrupt (``mcu_``)
      - setup
-     - 8.626
-     - 8.968
-     - 9.102
+     - 8.660
+     - 8.985
+     - 9.114
    * - Read responses and interrupt (``mcu_``)
      - hold
-     - 0.462
-     - 0.230
-     - 0.158
+     - 0.485
+     - 0.244
+     - 0.165
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - setup
-     - 2.658
-     - 3.605
-     - 4.108
+     - 2.678
+     - 3.629
+     - 4.129
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - hold
-     - 0.552
-     - 0.314
-     - 0.186
+     - 0.567
+     - 0.323
+     - 0.190
    * - Scan outputs (``scan_out``)
      - setup
-     - 2.128
-     - 3.408
-     - 4.155
+     - 2.363
+     - 3.568
+     - 4.278
    * - Scan outputs (``scan_out``)
      - hold
-     - 1.022
-     - 0.605
-     - 0.368
+     - 1.186
+     - 0.699
+     - 0.422
    * - Reset ports (bound by ``set_max_delay``)
      - setup
-     - 1.823
-     - 3.875
-     - 5.000
+     - 1.776
+     - 3.834
+     - 4.966
 
 .. end generated: ports-func
 
 .. generated: ports-shift
 
-.. list-table:: Worst port slack in ``shift``, run R29
+.. list-table:: Worst port slack in ``shift``, run R34
    :header-rows: 1
 
    * - Interface
@@ -654,69 +654,69 @@ judges the same paths at slow and fast with its own extraction.
      - fast (ns)
    * - Pixel stream inputs (``pix_``)
      - setup
-     - 27.458
-     - 28.331
-     - 28.840
+     - 27.571
+     - 28.402
+     - 28.892
    * - Pixel stream inputs (``pix_``)
      - hold
-     - 0.723
-     - 0.437
-     - 0.247
+     - 0.776
+     - 0.472
+     - 0.271
    * - Packet inputs (``pkt_``)
      - setup
-     - 27.837
-     - 28.566
-     - 29.005
+     - 27.710
+     - 28.490
+     - 28.956
    * - Packet inputs (``pkt_``)
      - hold
-     - 0.763
-     - 0.463
-     - 0.263
+     - 0.823
+     - 0.500
+     - 0.289
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - setup
-     - 27.589
-     - 28.237
-     - 28.674
+     - 27.924
+     - 28.449
+     - 28.806
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - hold
-     - 0.253
-     - 0.179
+     - 0.255
+     - 0.177
      - 0.076
    * - Read responses and interrupt (``mcu_``)
      - setup
-     - 28.626
-     - 28.968
-     - 29.102
+     - 28.660
+     - 28.985
+     - 29.114
    * - Read responses and interrupt (``mcu_``)
      - hold
-     - 0.462
-     - 0.230
-     - 0.158
+     - 0.485
+     - 0.244
+     - 0.165
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - setup
-     - 27.204
-     - 28.151
-     - 28.654
+     - 27.224
+     - 28.175
+     - 28.675
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - hold
-     - 0.552
-     - 0.314
-     - 0.186
+     - 0.567
+     - 0.323
+     - 0.190
    * - Scan outputs (``scan_out``)
      - setup
-     - 26.674
-     - 27.954
-     - 28.701
+     - 26.909
+     - 28.114
+     - 28.793
    * - Scan outputs (``scan_out``)
      - hold
-     - 1.023
-     - 0.605
-     - 0.368
+     - 1.186
+     - 0.698
+     - 0.422
    * - Reset ports (bound by ``set_max_delay``)
      - setup
-     - 31.319
-     - 34.649
-     - 36.490
+     - 31.157
+     - 34.567
+     - 36.448
 
 .. end generated: ports-shift
 
@@ -841,33 +841,33 @@ the idle power check. Size your supply with margin over the workload figure.
      - Basis
      - Source
    * - Whole block on the workload
-     - 81.47 mW (67.9 mA at 1.2 V)
+     - 81.29 mW (67.7 mA at 1.2 V)
      - estimate, typical corner
-     - top sign-off, run R29
+     - top sign-off, run R34
    * - Four tiles, counted as sign-off counts them
      - 68.66 mW
      - estimate, typical corner
-     - top sign-off, run R29
+     - top sign-off, run R34
    * - Top's own cells
-     - 12.80 mW
+     - 12.63 mW
      - estimate, typical corner
-     - top sign-off, run R29
+     - top sign-off, run R34
    * - One tile
      - 17.17 mW, of which SRAMs 5.10 mW
      - estimate, typical corner, SRAM power from the typical model
-     - tile sign-off, run R29
+     - tile sign-off, run R34
    * - Leakage, top's own cells
-     - 3.49 uW
+     - 3.45 uW
      - estimate, typical corner
-     - top sign-off, run R29
+     - top sign-off, run R34
    * - Standard cells on the workload, top and four tiles
-     - 84.94 mW
+     - 84.69 mW
      - estimate, typical corner
-     - ``make check-idle-power`` on runs R29 and R29
+     - ``make check-idle-power`` on runs R34 and R34
    * - Standard cells in idle (clock running, no valid pixels)
-     - 5.94 mW (7.00% of the workload)
+     - 5.86 mW (6.92% of the workload)
      - estimate, typical corner
-     - ``make check-idle-power`` on runs R29 and R29
+     - ``make check-idle-power`` on runs R34 and R34
 
 .. end generated: power
 
@@ -884,20 +884,20 @@ so a later run of the block may use more of it than these figures show.
    :header-rows: 1
 
    * - Rail
-     - Tile, run R29
-     - Top, run R29
+     - Tile, run R34
+     - Top, run R34
      - Block
      - Left to the chip
    * - ``VDD``
-     - 0.026% (0.31 mV) of 2%
-     - 0.062% (0.75 mV) of 1%
-     - 0.088% (1.06 mV)
+     - 0.026% (0.32 mV) of 2%
+     - 0.066% (0.79 mV) of 1%
+     - 0.092% (1.11 mV)
      - 2.91% (34.9 mV)
    * - ``VSS``
-     - 0.026% (0.32 mV) of 2%
-     - 0.052% (0.62 mV) of 1%
-     - 0.078% (0.94 mV)
-     - 2.92% (35.1 mV)
+     - 0.025% (0.30 mV) of 2%
+     - 0.048% (0.57 mV) of 1%
+     - 0.073% (0.87 mV)
+     - 2.93% (35.1 mV)
 
 .. end generated: ir
 

@@ -70,3 +70,13 @@ r29,2026-12-26,683954b,moorhen_hist,signoff --record,0.313,0,0.068,0,0,219540,r2
 r29,2026-12-26,683954b,hist_tile,margins (own),0.126,0,0.036,,,,r29_clean_signoff.rst
 r29,2026-12-26,683954b,moorhen_hist,margins (own),0.306,0,0.071,,,,r29_clean_signoff.rst
 r30,2026-12-26,683954b,moorhen_hist,global route (trial),0.43,,0.06,,0,,r25_channel_tracks.rst
+r31,2026-12-26,bcc2b20,hist_tile,signoff (trial),0.081,0,0.056,0,0,329030,r31_trials.rst
+r31,2026-12-26,f062f0a,moorhen_hist,global route (trial a),0.75,,0.06,,0,,r31_trials.rst
+r31,2026-12-26,f062f0a,moorhen_hist,global route (trial b),0.76,,0.06,,0,,r31_trials.rst
+r32,2026-12-26,8c4cca2,moorhen_hist,global route (trial),0.66,,0.05,,0,,r31_trials.rst
+r33,2026-12-26,8ae39c9,moorhen_hist,global route (trial),0.66,,0.05,,0,,r31_trials.rst
+r35,2026-12-26,5ccbd35,moorhen_hist,global route (trial),0.67,,0.06,,0,,r31_trials.rst
+r34,2026-12-26,8ae39c9,hist_tile,signoff,0.057,0,0.053,0,0,329012,r34_clean_signoff.rst
+r34,2026-12-26,8ae39c9,moorhen_hist,signoff --record,0.461,0,0.062,0,0,218314,r34_clean_signoff.rst
+r34,2026-12-26,8ae39c9,hist_tile,margins (own),0.052,0,0.042,,,,r34_clean_signoff.rst
+r34,2026-12-26,8ae39c9,moorhen_hist,margins (own),0.453,0,0.065,,,,r34_clean_signoff.rst
