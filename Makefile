@@ -65,9 +65,11 @@ RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 # Timing ECO on a routed level: $(call eco,LEVEL)
 # Each round times the level with sign-off's scaling of the extracted wires
 # and, where it misses, resizes cells on the failing paths and routes the
-# nets of the changed cells again, in a session of its own. A level that
-# misses nothing passes through unchanged, and one that still misses after
-# three rounds stops the flow.
+# nets of the changed cells again, in a session of its own. Where the level
+# sets the antenna rule (flow/scripts/antenna_rule.tcl), a round also puts
+# a diode at each gate that the rule finds at risk on the routed wires. A
+# level that misses nothing passes through unchanged, and one that still
+# misses timing after three rounds stops the flow.
 ECO_SETTINGS = FLOW_VARIANT=eco ECO_RCX_RULES=$(RCX_RULES) ECO_RC_SCALES="slow 1.12 fast 0.88" \
   ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.02
 eco_results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
@@ -78,7 +80,7 @@ cp $(call results,$(1))/6_final.odb $(call eco_results,$(1))/6_eco_start.odb
 cp $(call results,$(1))/6_final.sdc $(call eco_results,$(1))/6_eco_start.sdc
 cp $(call results,$(1))/5_route.sdc $(call eco_results,$(1))/5_route.sdc
 for round in 1 2 3 4; do \
-  $(call orfs,$(1),run,$($(1)_SETTINGS) $(ECO_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl ECO_STEP=check RUN_LOG_NAME_STEM=6_eco_check_$$round); \
+  $(call orfs,$(1),run,$($(1)_SETTINGS) $(ECO_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl ECO_STEP=check ECO_ROUND=$$round RUN_LOG_NAME_STEM=6_eco_check_$$round); \
   if [ ! -e $(call eco_results,$(1))/6_eco_needed ]; then break; fi; \
   if [ $$round = 4 ]; then echo "eco: $(1) still misses after three rounds"; exit 1; fi; \
   $(call orfs,$(1),run,$($(1)_SETTINGS) $(ECO_SETTINGS) RUN_SCRIPT=$(SCRIPTS)/eco_timing.tcl ECO_STEP=repair RUN_LOG_NAME_STEM=6_eco_$$round); \
@@ -114,7 +116,7 @@ $(1)_PLACE_INPUTS = $$($(1)_STAMPS)/floorplan.sha $(SCRIPTS)/scan_stitch.tcl $(S
 $(1)_CTS_INPUTS = $$($(1)_STAMPS)/place.sha $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/early_clock.tcl $$(wildcard $(ROOT)/flow/$(1)/lift_fence.tcl)
 $(1)_ROUTE_INPUTS = $$($(1)_STAMPS)/cts.sha $(SCRIPTS)/pre_global_route.tcl $(SCRIPTS)/post_global_route.tcl \
   $(SCRIPTS)/estimate_lengths.tcl $$(wildcard $(ROOT)/flow/$(1)/tile_antennas.tcl $(ROOT)/flow/$(1)/channel_tracks*.tcl)
-$(1)_FINAL_INPUTS = $$($(1)_STAMPS)/route.sha $$(if $$($(1)_ECO),$(SCRIPTS)/eco_timing.tcl)
+$(1)_FINAL_INPUTS = $$($(1)_STAMPS)/route.sha $$(if $$($(1)_ECO),$(SCRIPTS)/eco_timing.tcl $(SCRIPTS)/antenna_rule.tcl)
 $(1)_FINAL_RESULTS = $$(if $$($(1)_ECO),$$(call eco_results,$(1)),$$($(1)_RESULTS))
 
 $$($(1)_STAMPS)/synth.sha: FORCE | $(BUILD)/kit/setup.mk

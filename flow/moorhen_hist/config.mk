@@ -58,6 +58,17 @@ export PRE_CTS_TCL = $(TOP_DIR)/lift_fence.tcl
 export FASTROUTE_TCL = $(TOP_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/tile_antennas.tcl
 
+# Antenna rule of the set-up for the top, a tightening of the kit's rule
+# (flow/scripts/antenna_rule.tcl, in the timing ECO): a gate gets a diode
+# when its ratio, summed over the layers where its own wires don't yet join
+# diffusion, passes 90% of the limit. On the routed top, the kit's antenna
+# deck in its strict form found a gate at 200.4 in R34 and at 200.7 in R35,
+# which OpenROAD's check had read at 199.47 and 199.73 and passed. The
+# tile's layout passed the strict deck in each of those runs, and takes no
+# such rule.
+export ANTENNA_RULE_MARGIN = 0.10
+export ANTENNA_RULE_DIODE = sg13g2_antennanp
+
 # Detailed route: every third track of Metal3 and Metal5 kept free in the
 # channels between the tiles of a side, so that no net of the west channel
 # has more than one neighbour over its length (channel_tracks.tcl)

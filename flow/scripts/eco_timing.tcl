@@ -30,14 +30,27 @@ if { $step == "check" } {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   report_tns
   puts [format "eco: worst setup %.3f ns, worst hold %.3f ns" $setup $hold]
+  set diodes 0
+  if { [env_var_exists_and_non_empty ANTENNA_RULE_MARGIN] } {
+    source $::env(FLOW_DIR)/scripts/antenna_rule.tcl
+    set diodes [llength [antenna_rule_gates $::env(REPORTS_DIR)/eco_antenna_ratios.log \
+      $::env(ANTENNA_RULE_MARGIN) $::env(ANTENNA_RULE_DIODE)]]
+    puts "eco: $diodes gates need a diode by the antenna rule"
+    # After three rounds the flow goes on, and the strict antenna deck
+    # (check-antenna-strict) judges what is left
+    if { $diodes > 0 && $::env(ECO_ROUND) > 3 } {
+      puts "eco: $diodes gates still need a diode by the antenna rule after three rounds"
+      set diodes 0
+    }
+  }
   file delete -force $::env(RESULTS_DIR)/6_eco_needed
-  if { $setup < 0 || $hold < 0 } {
+  if { $setup < 0 || $hold < 0 || $diodes > 0 } {
     set needed [open $::env(RESULTS_DIR)/6_eco_needed w]
-    puts $needed [format "setup %.3f hold %.3f" $setup $hold]
+    puts $needed [format "setup %.3f hold %.3f diodes %d" $setup $hold $diodes]
     close $needed
     puts "eco: the level misses, so it is repaired"
   } else {
-    puts "eco: the level meets timing"
+    puts "eco: the level meets timing and the antenna rule"
   }
   exit
 }
@@ -94,6 +107,17 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Put a diode at each gate that the set-up's antenna rule finds at risk on
+# the routed wires. Detailed routing can take a route that global routing
+# did not, as in R35, where a read router gate's Metal2 wire put it at
+# 199.73 against 200 after routing.
+if { [env_var_exists_and_non_empty ANTENNA_RULE_MARGIN] } {
+  source $::env(FLOW_DIR)/scripts/antenna_rule.tcl
+  set gates [antenna_rule_gates $::env(REPORTS_DIR)/eco_antenna_ratios_repair.log $::env(ANTENNA_RULE_MARGIN) \
+    $::env(ANTENNA_RULE_DIODE)]
+  puts "eco: [antenna_rule_add_diodes $gates $::env(ANTENNA_RULE_DIODE)] diodes added by the antenna rule"
+}
 
 # Lock every unchanged cell while the changed ones are legalized
 set statuses {}
