@@ -230,7 +230,21 @@ changed or moved cells (``global_route -start_incremental``, ``odb::dbWire_destr
 on those nets, ``detailed_route``), with the clock tree's non-default rules taken off
 for the route and put back after it. It then repairs and checks antennas as the route
 stage does and stops on any router or antenna violation. A level that still misses
-after three rounds stops the flow. The tile's views and the level's ``final.odb``
+after three rounds stops the flow.
+
+The top also applies the set-up's antenna rule in its ECO (``ANTENNA_RULE_MARGIN``
+in its settings, ``flow/scripts/antenna_rule.tcl``). OpenROAD's antenna check lets a
+driver's diffusion raise a gate's limit on a layer where the gate's wires don't yet
+reach the driver, if they join through a jog on the layer above. The strict form of the
+kit's deck counts such a layer in full. The rule takes each gate's partial ratios from
+``check_antennas -verbose``, traces on the routed wires, layer by layer, whether the
+gate already joins a standard cell's output or a diode, and sums the layers where it
+doesn't. A gate whose sum passes 90% of the limit gets a diode, which the round
+legalizes and routes like a resized cell. After three rounds the flow goes on, and
+``check-antenna-strict`` judges what is left. On the routed top of run R34 the rule
+finds the stream register that the strict deck read at 200.4 (OpenROAD's check:
+199.47 against a raised limit), and on that of trial R35 the read router gate at 200.7
+(199.73), among 5 and 2 gates over 90%. The tile's views and the level's ``final.odb``
 come from the ECO's database (``results/.../eco``). The correlation and margin checks
 read the flow's own ``6_final.odb`` of the base variant, since they judge the estimate
 against the first routing.

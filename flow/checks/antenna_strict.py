@@ -50,7 +50,8 @@ def read_report(path):
         root = ElementTree.parse(path).getroot()
     except ElementTree.ParseError as error:
         cannot_run(f"unread report {path}: {error}")
-    rules = [element.findtext("name") for element in root.iter("category")]
+    # Each item names its rule in a category element of its own, which has no name
+    rules = [element.findtext("name") for element in root.iter("category") if element.findtext("name")]
     if not rules:
         cannot_run(f"no rule in {path}")
     items = {}
