@@ -361,11 +361,11 @@ the final slack less the global route slack.
 Results
 -------
 
-Run R34 built both levels from a clean checkout with this set-up (``make -k signoff``
-at 8 threads, commit 8ae39c9, runs/r34_clean_signoff.rst): both tables fitted to the
-estimate's lengths, the free channel tracks and the top's transition limit, and since
-R29 the fence rule, the tile-edge diodes fixed at the tile's pins, the root gates'
-enable registers moved beside their gates and the output drivers fixed in their pins'
+Run R36 built both levels from a clean checkout with this set-up (``make -k signoff``
+at 8 threads, commit 9bdc865, runs/r36_clean_signoff.rst): both tables fitted to the
+estimate's lengths, the free channel tracks, the top's transition limit, the fence
+rule, the tile-edge diodes fixed at the tile's pins, the root gates' enable registers
+and inverters fixed beside their gates, and the output drivers fixed in their pins'
 rows (runs/r31_trials.rst). The checks judge the flow's own routing, before the
 timing ECO.
 
@@ -373,48 +373,47 @@ timing ECO.
    :header-rows: 1
 
    * - Figure
-     - Tile, R34
+     - Tile, R36
+     - Top, R36
      - Top, R34
-     - Top, R29
      - Target (tile)
    * - Total net capacitance, estimate against OpenRCX
      - 178.14 against 178.24 pF, -0.06%
+     - 164.25 against 166.10 pF, -1.11%
      - 167.19 against 169.93 pF, -1.61%
-     - 166.82 against 168.15 pF, -0.79%
      - 5%
    * - Data path delay, worst of 200 paths
      - -9.72% (``pix_rst_n`` to a configuration word's clock gate)
+     - -9.17% (``scan_in[0]`` to ``u_tile0/scan_in[0]``), no path over 10%
      - -14.35% (a root gate's enable), 3 paths over 10%
-     - -14.75% (``scan_in[2]`` to ``u_tile1/scan_in[0]``), 1 path over 10%
      - 10%
    * - Data path delay, mean and mean of magnitudes
      - -2.41%, 2.57%
+     - -2.38%, 2.73%
      - -2.27%, 2.98%
-     - -2.32%, 3.30%
      -
 
 Both results of the flow bring-up are met on the routed tile; its worst path, a
-reset input's path to a configuration clock gate, came to -9.72% (R29: -7.08% on a
-bank update). The top is measured the same way and reported. Its three paths over
-10% are:
+reset input's path to a configuration clock gate, came to -9.72%. The top is measured
+the same way, and in R36 it meets the same limits: no path over 10%, and -1.11% in
+total. R34's two root gates' enable paths (-14.35% and -14.08%) are gone, since the
+inverter between each enable register and its gate is now fixed beside the gate
+(commit 5ccbd35); the tile-edge diodes had pushed it 90 and 96 um away.
 
-- Two root gates' enable paths, ``g_tile[3]`` at -14.35% and ``g_tile[2]`` at -14.08%.
-  The enable register stood beside its gate, but the inverter between them stood 90
-  and 96 um away: left to legalization, it was pushed off when the tile-edge diodes
-  went in at global routing. Commit 5ccbd35 fixes register and inverter beside the
-  gate, and trial R35, from R34's floorplan with that commit, passed: 0 of 200 paths
-  over, worst -9.17% (``scan_in[0]``), total -1.11%. It has not been through a clean
-  checkout.
-- ``scan_in[2]`` to the east tile's first chain at -11.74%. The scan input paths are
-  short, 0.47 to 0.90 ns, and carry one to three long Metal4 nets each in the strip of
-  the spine beside the tiles. There OpenRCX reads 0.10 to 0.25 fF/um on nets of the
-  same kind against the set-up's 0.18 fF/um, with the neighbours each track happens to
-  have, and these paths have landed between -11.7% and +18.9% in runs R31 to R35. The
-  fence rule removed R29's cause, two repeaters 684 um apart.
+The top's worst path is still a scan input. These paths are short, 0.47 to 0.90 ns,
+and carry one to three long nets each through the spine to a tile's scan pin. In
+R34, ``scan_in[2]`` to ``u_tile1/scan_in[0]`` read -11.74%: each of its three nets
+routed within 7% of its estimated length but read 9 to 32% more capacitance
+extracted. A long Metal2 run gets the set-up's Metal2 figure (0.146 fF/um), which is
+fitted over every net and so lowered by the pin stubs that make up a third of the
+estimate's Metal2, and the spine's upright buses give a net there more coupling than
+the mean (runs/r37_antenna_rule.rst). These paths have landed between -11.7% and
++18.9% in runs R31 to R36. R36 repeats R35's layout and passes, but a per-layer table
+can't carry that spread, so the next top may miss by one such path.
 
 The table of each check also breaks the nets of 10 fF and more down by routed length:
 
-.. list-table:: Per-net capacitance, estimate over OpenRCX, run R34
+.. list-table:: Per-net capacitance, estimate over OpenRCX, run R36
    :header-rows: 1
 
    * - Routed length (um)
@@ -424,28 +423,28 @@ The table of each check also breaks the nets of 10 fF and more down by routed le
      - Top: coupling share
    * - under 100
      - 1,340, 0.733, 0.903
-     - 1,644, 0.794, 0.970
-     - 0.862
+     - 1,647, 0.782, 0.969
+     - 0.866
      - 0.47
    * - 100 to 200
      - 3,153, 0.784, 0.959
-     - 997, 0.771, 0.905
-     - 0.944
+     - 946, 0.787, 0.919
+     - 0.939
      - 0.47
    * - 200 to 300
      - 684, 0.810, 0.950
-     - 620, 0.788, 0.918
-     - 0.979
-     - 0.51
+     - 613, 0.786, 0.924
+     - 0.980
+     - 0.50
    * - 300 to 500
      - 56, 0.826, 0.946
-     - 642, 0.813, 0.933
+     - 625, 0.815, 0.935
      - 0.988
      - 0.51
    * - 500 and more
      - 10, 0.784, 0.946
-     - 112, 0.838, 0.980
-     - 0.989
+     - 107, 0.857, 0.979
+     - 0.992
      - 0.48
 
 The nets of both levels still spread by about 15 to 20% between the 10th percentile
@@ -460,17 +459,17 @@ paths, where one net decides the error.
    :header-rows: 1
 
    * - Check and mode
-     - Tile, R34
-     - Top, R34
+     - Tile, R36
+     - Top, R36
    * - Setup at slow, func (margin 0.20 ns)
      - 0 of 5,164 (worst move -0.561 ns, worst final +0.052 ns)
-     - 0 of 4,725 (worst move -0.459 ns, worst final +0.453 ns)
+     - 0 of 4,725 (worst move -0.346 ns, worst final +0.511 ns)
    * - Setup at slow, shift
      - 0 of 5,164
      - 0 of 4,727
    * - Hold at fast, func (margin 0.06 ns)
      - 0 of 5,164 (worst move -0.076 ns, worst final +0.042 ns)
-     - 0 of 4,712 (worst move -0.059 ns, worst final +0.065 ns)
+     - 0 of 4,712 (worst move -0.053 ns, worst final +0.067 ns)
    * - Hold at fast, shift
      - 0 of 5,164
      - 0 of 4,410
@@ -482,8 +481,8 @@ lost 0.5 to 0.73 ns from the global route estimate to the extracted layout, and
 with two fanout trees), and their cells sit on both sides of a strap row of the spine
 where upright tracks are scarce, so detailed routing detours them. The top repairs
 setup to 0.75 ns at global routing (a tightening for the top alone, trial run R20),
-and in R34 the worst move, at ``cfg_data[8]``, went from +1.224 to +0.765 ns. The
-margin check still judges the set-up's 0.20 ns. The timing ECO found nothing to
+and in R36 the worst move, at ``config_active``, went from +0.968 to +0.621 ns. The
+margin check still judges the set-up's 0.20 ns. The timing ECO found no timing to
 repair on either level.
 
 

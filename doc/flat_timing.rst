@@ -135,20 +135,21 @@ from ``scan_in[8]`` that the top's sign-off passes.
 Figures of the signed-off runs
 ------------------------------
 
-Run R34 (both levels from a clean checkout of commit 8ae39c9):
+Run R36 (both levels from a clean checkout of commit 9bdc865):
 
 ::
 
     corner mode    setup WNS  setup TNS  hold WNS  hold TNS  edge setup  edge hold  result
-    slow   func        0.052      0.000     0.199     0.000       0.805      0.754  pass
-    slow   shift       5.119      0.000     0.199     0.000      26.622      0.754  pass
-    fast   func        4.338      0.000     0.052     0.000       4.100      0.280  pass
-    fast   shift       6.417      0.000     0.052     0.000      28.646      0.280  pass
+    slow   func        0.052      0.000     0.187     0.000       0.725      0.782  pass
+    slow   shift       5.131      0.000     0.187     0.000      26.631      0.782  pass
+    fast   func        4.338      0.000     0.052     0.000       4.066      0.292  pass
+    fast   shift       6.421      0.000     0.052     0.000      28.612      0.292  pass
 
     Worst path from an input or to an output port (ns), reported and not judged
-    slow   func   setup    2.055  hold    0.255
-    fast   func   setup    3.749  hold    0.023
+    slow   func   setup    2.085  hold    0.271
+    fast   func   setup    3.739  hold    0.022
 
+Run R34 (commit 8ae39c9) gave +0.052 ns setup and +0.052 ns hold between registers.
 Run R29 (commit 683954b) gave +0.126 ns setup and +0.048 ns hold between registers.
 Run R22 (commit 12d26f0) gave +0.108 ns setup and +0.049 ns hold between registers.
 Run R18 (commit 973fada) gave +0.079 ns setup and +0.054 ns hold between registers.

@@ -481,41 +481,43 @@ own checks are not included.
    :header-rows: 1
 
    * - Stage
-     - ``hist_tile``, run R34 (8 threads)
-     - ``moorhen_hist``, run R34 (8 threads)
+     - ``hist_tile``, run R36 (8 threads)
+     - ``moorhen_hist``, run R36 (8 threads)
    * - Synthesis
-     - 21 s
-     - 5 s
+     - 25 s
+     - 4 s
    * - Floorplan, macros, scan flops, power grid
-     - 9 s
+     - 11 s
      - 4 s
    * - Placement and scan stitching
-     - 1 min 50 s
-     - 58 s
+     - 1 min 41 s
+     - 1 min 00 s
    * - Clock tree and repair
-     - 51 s
-     - 32 s
+     - 56 s
+     - 29 s
    * - Global route and repair
-     - 1 min 47 s
-     - 2 min 24 s
+     - 2 min 28 s
+     - 1 min 55 s
    * - Detailed route
-     - 7 min 09 s
-     - 20 min 39 s
+     - 6 min 09 s
+     - 16 min 42 s
    * - Fill, final report, GDS
-     - 52 s
-     - 33 s
+     - 47 s
+     - 29 s
    * - Whole flow
-     - 13 min 00 s
-     - 25 min 16 s
+     - 12 min 38 s
+     - 20 min 42 s
 
 .. end generated: runtimes
 
-In the same run the timing ECO met timing at its first check on both levels. The
-tile's views took about 1 min, sign-off 9 to 10 min on each level, and the own checks
-51 min. The whole ``make -k signoff`` took 112 min at 8 threads (run R34, with trial
-runs beside it; R29 took 137 min and R22 128 min). The top's detailed routing took
-20 min 39 s in R34 against 15 min in R29: the stage's antenna repair after detailed
-routing added 8 diodes and routed again.
+In the same run the tile met timing at the ECO's first check and passed through
+unchanged. The top met timing too, and its ECO ran one round for the antenna rule: two
+diodes, two nets routed again, 2.5 min with the GDS. The tile's views took about
+1 min, sign-off 10 min on each level, and the own checks 56 min. The whole ``make -k
+signoff`` took 115 min at 8 threads (run R36, with trial R37 beside it for its first
+27 min; R34 took 112 min and R22 128 min). The top's detailed routing includes the
+stage's own antenna repair, which added 10 diodes and then one in each of three more
+rounds, with a route after each, so the top was routed five times.
 
 Taking a new block through
 --------------------------

@@ -9,8 +9,8 @@ Moorhen-HIST interface, and its design in the Moorhen-HIST specification. This p
 gives what you need to place the block on a chip: its outline and pins, what its
 clocks, resets and ports expect, its scan chains, its power and the views.
 
-The measured figures come from run R29, which built and signed off both levels from a
-clean checkout of commit 683954b. Every table
+The measured figures come from run R36, which built and signed off both levels from a
+clean checkout of commit 9bdc865. Every table
 whose title names a run is written by ``flow/checks/doc_tables.py``, and you can write
 them again from a new run as described in `Regenerating the tables`_.
 
@@ -30,7 +30,7 @@ pins are on the south edge. Each clock pin stands in the middle of its group wit
    :header-rows: 1
 
    * - Figure
-     - Run R34
+     - Run R36
    * - Outline (LEF ``SIZE``)
      - 3,067.20 x 1,530.90 um, 2.004:1
    * - Signal pins
@@ -42,7 +42,7 @@ pins are on the south edge. Each clock pin stands in the middle of its group wit
 
 .. generated: pins
 
-.. list-table:: Signal pins, run R34
+.. list-table:: Signal pins, run R36
    :header-rows: 1
 
    * - Side
@@ -93,7 +93,7 @@ the layer of the pin.
 
 .. generated: obstructions
 
-.. list-table:: Obstructions of the abstract, run R34
+.. list-table:: Obstructions of the abstract, run R36
    :header-rows: 1
 
    * - Layer
@@ -160,7 +160,7 @@ lines.
 
 .. generated: supply
 
-.. list-table:: Supply pin shapes of the abstract, run R34
+.. list-table:: Supply pin shapes of the abstract, run R36
    :header-rows: 1
 
    * - Net
@@ -294,7 +294,7 @@ given in the second table.
 
 .. generated: clock-insertion
 
-.. list-table:: Insertion delay from the clock port, minimum / mean / maximum (spread), run R34
+.. list-table:: Insertion delay from the clock port, minimum / mean / maximum (spread), run R36
    :header-rows: 1
 
    * - Clock
@@ -306,45 +306,45 @@ given in the second table.
    * - ``pix_clk``
      - top registers
      - 1837
-     - 3.673 / 4.027 / 4.244 (0.571)
-     - 2.305 / 2.527 / 2.664 (0.359)
-     - 1.571 / 1.702 / 1.789 (0.218)
+     - 3.639 / 3.990 / 4.226 (0.587)
+     - 2.276 / 2.498 / 2.648 (0.372)
+     - 1.547 / 1.680 / 1.774 (0.227)
    * - ``pix_clk``
      - tile clock pins (``u_tile*/pix_clk``)
      - 4
-     - 1.720 / 1.788 / 1.835 (0.115)
-     - 1.077 / 1.114 / 1.144 (0.068)
-     - 0.699 / 0.715 / 0.734 (0.035)
+     - 1.709 / 1.764 / 1.800 (0.091)
+     - 1.062 / 1.093 / 1.115 (0.053)
+     - 0.685 / 0.698 / 0.712 (0.026)
    * - ``pix_clk``
      - clock gates
      - 40
-     - 1.111 / 3.265 / 3.727 (2.616)
-     - 0.711 / 2.054 / 2.342 (1.631)
-     - 0.477 / 1.388 / 1.588 (1.111)
+     - 1.086 / 3.224 / 3.648 (2.562)
+     - 0.689 / 2.022 / 2.277 (1.588)
+     - 0.459 / 1.365 / 1.525 (1.066)
    * - ``pix_clk``
      - top registers, mean in the sign-off report
      - -
-     - 4.007
-     - 2.527
-     - 1.722
+     - 3.973
+     - 2.499
+     - 1.697
    * - ``mcu_clk``
      - top registers
      - 62
-     - 0.662 / 0.711 / 0.749 (0.087)
-     - 0.417 / 0.447 / 0.472 (0.055)
-     - 0.281 / 0.300 / 0.315 (0.034)
+     - 0.651 / 0.697 / 0.722 (0.071)
+     - 0.410 / 0.438 / 0.456 (0.045)
+     - 0.277 / 0.295 / 0.306 (0.029)
    * - ``mcu_clk``
      - clock gates
      - 2
-     - 0.264 / 0.264 / 0.264 (0.000)
-     - 0.165 / 0.165 / 0.165 (0.000)
-     - 0.111 / 0.111 / 0.111 (0.000)
+     - 0.259 / 0.260 / 0.260 (0.001)
+     - 0.162 / 0.162 / 0.162 (0.000)
+     - 0.109 / 0.109 / 0.109 (0.000)
    * - ``mcu_clk``
      - top registers, mean in the sign-off report
      - -
-     - 0.710
-     - 0.447
-     - 0.301
+     - 0.696
+     - 0.438
+     - 0.296
 
 The sessions in the ``shift`` mode give the same insertion delays within 1 ps.
 
@@ -358,7 +358,7 @@ about 0.5 ns ahead of the tile's registers on purpose (``SRAM_CLOCK_LEAD_NS``).
 
 .. generated: tile-insertion
 
-.. list-table:: Insertion delay inside ``hist_tile`` from its ``pix_clk`` pin, run R34
+.. list-table:: Insertion delay inside ``hist_tile`` from its ``pix_clk`` pin, run R36
    :header-rows: 1
 
    * - Sinks
@@ -543,7 +543,7 @@ judges the same paths at slow and fast with its own extraction.
 
 .. generated: clock-references
 
-.. list-table:: Register that the port budgets count from, and its clock arrival, run R34
+.. list-table:: Register that the port budgets count from, and its clock arrival, run R36
    :header-rows: 1
 
    * - Clock
@@ -553,20 +553,20 @@ judges the same paths at slow and fast with its own extraction.
      - fast 1.32 V -40 C
    * - ``pix_clk``
      - func and shift
-     - ``u_packet_decoder/g_entry[1].mask[1]$_DFF_P_/CLK`` at 4.027 ns
-     - ``u_packet_decoder/entry_word[192]$_DFF_P_/CLK`` at 2.527 ns
-     - ``u_packet_decoder/cfg_addr[1]$_DFF_P_/CLK`` at 1.704 ns
+     - ``u_packet_decoder/cfg_data[22]$_DFF_P_/CLK`` at 3.990 ns
+     - ``u_packet_decoder/cfg_data[21]$_DFF_P_/CLK`` at 2.499 ns
+     - ``u_stream_broadcast/g_stage[0].data0[0]$_DFF_P_/CLK`` at 1.680 ns
    * - ``mcu_clk``
      - func and shift
-     - ``u_mcu_reset_sync/u_port_sync/q$_DFF_PN0_/CLK`` at 0.682 ns
-     - ``u_read_channel/mcu_rsp_data[6]$_DFF_PN0_/CLK`` at 0.466 ns
-     - ``u_mcu_reset_sync/u_port_sync/q$_DFF_PN0_/CLK`` at 0.291 ns
+     - ``u_read_channel/u_ready_sync/stage1$_DFF_PN0_/CLK`` at 0.685 ns
+     - ``u_read_channel/u_ready_sync/stage1$_DFF_PN0_/CLK`` at 0.429 ns
+     - ``u_read_channel/u_ready_sync/stage1$_DFF_PN0_/CLK`` at 0.292 ns
 
 .. end generated: clock-references
 
 .. generated: ports-func
 
-.. list-table:: Worst port slack in ``func``, run R34
+.. list-table:: Worst port slack in ``func``, run R36
    :header-rows: 1
 
    * - Interface
@@ -576,75 +576,75 @@ judges the same paths at slow and fast with its own extraction.
      - fast (ns)
    * - Pixel stream inputs (``pix_``)
      - setup
-     - 2.243
-     - 3.074
-     - 3.564
+     - 2.237
+     - 3.066
+     - 3.561
    * - Pixel stream inputs (``pix_``)
      - hold
      - 0.776
-     - 0.472
+     - 0.481
+     - 0.276
+   * - Packet inputs (``pkt_``)
+     - setup
+     - 2.432
+     - 3.194
+     - 3.648
+   * - Packet inputs (``pkt_``)
+     - hold
+     - 0.790
+     - 0.481
+     - 0.277
+   * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
+     - setup
+     - 7.874
+     - 8.461
+     - 8.792
+   * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
+     - hold
      - 0.271
-   * - Packet inputs (``pkt_``)
-     - setup
-     - 2.382
-     - 3.162
-     - 3.628
-   * - Packet inputs (``pkt_``)
-     - hold
-     - 0.823
-     - 0.500
-     - 0.289
-   * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
-     - setup
-     - 7.925
-     - 8.449
-     - 8.806
-   * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
-     - hold
-     - 0.255
-     - 0.177
-     - 0.076
+     - 0.150
+     - 0.081
    * - Read responses and interrupt (``mcu_``)
      - setup
-     - 8.660
-     - 8.985
-     - 9.114
+     - 8.678
+     - 8.956
+     - 9.119
    * - Read responses and interrupt (``mcu_``)
      - hold
-     - 0.485
-     - 0.244
-     - 0.165
+     - 0.473
+     - 0.274
+     - 0.162
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - setup
-     - 2.678
-     - 3.629
-     - 4.129
+     - 2.682
+     - 3.623
+     - 4.128
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - hold
-     - 0.567
-     - 0.323
-     - 0.190
+     - 0.553
+     - 0.314
+     - 0.183
    * - Scan outputs (``scan_out``)
      - setup
-     - 2.363
-     - 3.568
-     - 4.278
+     - 2.361
+     - 3.538
+     - 4.239
    * - Scan outputs (``scan_out``)
      - hold
-     - 1.186
-     - 0.699
-     - 0.422
+     - 1.129
+     - 0.670
+     - 0.404
    * - Reset ports (bound by ``set_max_delay``)
      - setup
-     - 1.776
-     - 3.834
-     - 4.966
+     - 1.833
+     - 3.875
+     - 4.996
 
 .. end generated: ports-func
 
 .. generated: ports-shift
 
-.. list-table:: Worst port slack in ``shift``, run R34
+.. list-table:: Worst port slack in ``shift``, run R36
    :header-rows: 1
 
    * - Interface
@@ -654,69 +654,69 @@ judges the same paths at slow and fast with its own extraction.
      - fast (ns)
    * - Pixel stream inputs (``pix_``)
      - setup
-     - 27.571
-     - 28.402
-     - 28.892
+     - 27.565
+     - 28.394
+     - 28.889
    * - Pixel stream inputs (``pix_``)
      - hold
      - 0.776
-     - 0.472
+     - 0.481
+     - 0.276
+   * - Packet inputs (``pkt_``)
+     - setup
+     - 27.760
+     - 28.522
+     - 28.976
+   * - Packet inputs (``pkt_``)
+     - hold
+     - 0.790
+     - 0.481
+     - 0.277
+   * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
+     - setup
+     - 27.874
+     - 28.461
+     - 28.792
+   * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
+     - hold
      - 0.271
-   * - Packet inputs (``pkt_``)
+     - 0.150
+     - 0.081
+   * - Read responses and interrupt (``mcu_``)
      - setup
-     - 27.710
-     - 28.490
+     - 28.678
      - 28.956
-   * - Packet inputs (``pkt_``)
-     - hold
-     - 0.823
-     - 0.500
-     - 0.289
-   * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
-     - setup
-     - 27.924
-     - 28.449
-     - 28.806
-   * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
-     - hold
-     - 0.255
-     - 0.177
-     - 0.076
-   * - Read responses and interrupt (``mcu_``)
-     - setup
-     - 28.660
-     - 28.985
-     - 29.114
+     - 29.119
    * - Read responses and interrupt (``mcu_``)
      - hold
-     - 0.485
-     - 0.244
-     - 0.165
+     - 0.473
+     - 0.274
+     - 0.162
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - setup
-     - 27.224
-     - 28.175
-     - 28.675
+     - 27.227
+     - 28.169
+     - 28.674
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - hold
-     - 0.567
-     - 0.323
-     - 0.190
+     - 0.553
+     - 0.314
+     - 0.183
    * - Scan outputs (``scan_out``)
      - setup
-     - 26.909
-     - 28.114
-     - 28.793
+     - 26.907
+     - 28.084
+     - 28.757
    * - Scan outputs (``scan_out``)
      - hold
-     - 1.186
-     - 0.698
-     - 0.422
+     - 1.129
+     - 0.670
+     - 0.404
    * - Reset ports (bound by ``set_max_delay``)
      - setup
-     - 31.157
-     - 34.567
-     - 36.448
+     - 31.270
+     - 34.636
+     - 36.493
 
 .. end generated: ports-shift
 
@@ -841,33 +841,33 @@ the idle power check. Size your supply with margin over the workload figure.
      - Basis
      - Source
    * - Whole block on the workload
-     - 81.29 mW (67.7 mA at 1.2 V)
+     - 81.33 mW (67.8 mA at 1.2 V)
      - estimate, typical corner
-     - top sign-off, run R34
+     - top sign-off, run R36
    * - Four tiles, counted as sign-off counts them
      - 68.66 mW
      - estimate, typical corner
-     - top sign-off, run R34
+     - top sign-off, run R36
    * - Top's own cells
-     - 12.63 mW
+     - 12.66 mW
      - estimate, typical corner
-     - top sign-off, run R34
+     - top sign-off, run R36
    * - One tile
      - 17.17 mW, of which SRAMs 5.10 mW
      - estimate, typical corner, SRAM power from the typical model
-     - tile sign-off, run R34
+     - tile sign-off, run R36
    * - Leakage, top's own cells
-     - 3.45 uW
+     - 3.44 uW
      - estimate, typical corner
-     - top sign-off, run R34
+     - top sign-off, run R36
    * - Standard cells on the workload, top and four tiles
-     - 84.69 mW
+     - 84.75 mW
      - estimate, typical corner
-     - ``make check-idle-power`` on runs R34 and R34
+     - ``make check-idle-power`` on runs R36 and R36
    * - Standard cells in idle (clock running, no valid pixels)
-     - 5.86 mW (6.92% of the workload)
+     - 5.87 mW (6.92% of the workload)
      - estimate, typical corner
-     - ``make check-idle-power`` on runs R34 and R34
+     - ``make check-idle-power`` on runs R36 and R36
 
 .. end generated: power
 
@@ -884,19 +884,19 @@ so a later run of the block may use more of it than these figures show.
    :header-rows: 1
 
    * - Rail
-     - Tile, run R34
-     - Top, run R34
+     - Tile, run R36
+     - Top, run R36
      - Block
      - Left to the chip
    * - ``VDD``
      - 0.026% (0.32 mV) of 2%
-     - 0.066% (0.79 mV) of 1%
-     - 0.092% (1.11 mV)
-     - 2.91% (34.9 mV)
+     - 0.060% (0.73 mV) of 1%
+     - 0.087% (1.04 mV)
+     - 2.91% (35.0 mV)
    * - ``VSS``
      - 0.025% (0.30 mV) of 2%
-     - 0.048% (0.57 mV) of 1%
-     - 0.073% (0.87 mV)
+     - 0.048% (0.58 mV) of 1%
+     - 0.073% (0.88 mV)
      - 2.93% (35.1 mV)
 
 .. end generated: ir
@@ -969,11 +969,11 @@ model are copies of the views that the top was built and signed off with
    * - ``hist_tile_slow.lib``, ``hist_tile_typ.lib``, ``hist_tile_fast.lib``
      - against the tile's extracted timing by ``check-handoff-liberty``. The setup
        and hold arcs carry the tile's derates, which ``write_timing_model`` leaves
-       out. In R29 every figure matches within 10 ps or 1% at slow and typical (the
-       worst clock-to-output is 21.0 ps, 0.8%, short at slow on read_data[3] at
-       0.30 pF), and one of 1,000 at fast does not: read_data[3] falling at 0.30 pF,
-       16.9 ps short against 16.8 ps allowed (R22 passed at every corner, worst
-       20.3 ps at slow).
+       out. In R36 every figure matches within 10 ps or 1% at slow, typical and fast
+       (worst -9.5, -9.0 and -8.2 ps, on read_data outputs at 0.30 pF). Each
+       output's driver is fixed in its pin's row at the core's edge; in R29, with
+       the drivers up to 36 um from their pins, read_data[3] was 16.9 ps short at
+       fast against 16.8 ps allowed.
        Each output is driven at its pin by its port buffer (``sg13g2_buf_1``), and
        the output tables end at 0.30 pF, the range of that cell's own tables. A load
        above 0.30 pF is extrapolated by the reader's timer and is not checked. In
@@ -1001,10 +1001,10 @@ hand-off views, both sign-off reports and the own checks first, then run:
 .. code-block:: sh
 
    make clock-report
-   make doc-tables TILE_RUN=R29 TOP_RUN=R29
+   make doc-tables TILE_RUN=R36 TOP_RUN=R36
 
 with the names of the new runs. The tables on this page were written so from the
-build folder of run R29 (``BUILD=...`` and ``INTEGRATION_OUT=...`` on the command line).
+build folder of run R36 (``BUILD=...`` and ``INTEGRATION_OUT=...`` on the command line).
 
 ``clock-report`` runs nine OpenROAD sessions (the top in both modes and the tile in
 ``func``, at each corner, about 10 s each for the top and 30 s for the tile at 2

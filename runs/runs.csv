@@ -80,3 +80,10 @@ r34,2026-12-26,8ae39c9,hist_tile,signoff,0.057,0,0.053,0,0,329012,r34_clean_sign
 r34,2026-12-26,8ae39c9,moorhen_hist,signoff --record,0.461,0,0.062,0,0,218314,r34_clean_signoff.rst
 r34,2026-12-26,8ae39c9,hist_tile,margins (own),0.052,0,0.042,,,,r34_clean_signoff.rst
 r34,2026-12-26,8ae39c9,moorhen_hist,margins (own),0.453,0,0.065,,,,r34_clean_signoff.rst
+r37a,2026-12-26,ff6bebc,moorhen_hist,global route (trial; stopped in detailed route),0.67,,0.06,,,,r37_antenna_rule.rst
+r38,2026-12-26,ff6bebc,moorhen_hist,placement (trial; stopped in global route),,,,,,,r37_antenna_rule.rst
+r37,2026-12-26,9bdc865,moorhen_hist,eco (trial),0.511,0,0.067,,0,,r37_antenna_rule.rst
+r36,2026-12-26,9bdc865,hist_tile,signoff,0.057,0,0.053,0,0,329012,r36_clean_signoff.rst
+r36,2026-12-26,9bdc865,moorhen_hist,signoff,0.515,0,0.053,0,0,218336,r36_clean_signoff.rst
+r36,2026-12-26,9bdc865,hist_tile,margins (own),0.052,0,0.042,,,,r36_clean_signoff.rst
+r36,2026-12-26,9bdc865,moorhen_hist,margins (own),0.511,0,0.067,,,,r36_clean_signoff.rst

@@ -1,5 +1,5 @@
-R36 and R37: the set-up's antenna rule in the timing ECO, and the scan input paths
-==================================================================================
+R37 and R38: the set-up's antenna rule in the timing ECO, and the scan input paths (trials)
+===========================================================================================
 
 What R34 and R35 left open
 --------------------------
@@ -60,8 +60,9 @@ All figures are from ``check_antennas -verbose`` on trial R35's ``6_final.odb``
      - 2
      - yes
 
-The first trial of the "no diffusion" rule put its diodes in at the end of global
-routing, where the flow's estimate would see them. On R35's tree it asked for 250
+Trial R37a (``/var/cache/moorhen-hist/t36``, never committed) put the diodes of the
+"no diffusion" rule in at the end of global routing, where the flow's estimate would
+see them. On R35's tree it asked for 250
 diodes, and detailed placement could only legalize them 11.5 um from their gates by
 median, 72 um at the 90th percentile and 121 um at most, since the spine's cells stand
 densely beside the tile edges. A diode that far away protects nothing on the layers
@@ -93,8 +94,48 @@ On the routed tops the rule finds::
     R35: antenna_rule: 18348 pins read, 214 over 90% of the limit with no diffusion counted, 2 of them over it on the layers that their wires leave unprotected
     antenna_rule: u_read_router/_528_/A_N on u_read_router/_096_: 199.73 against 200 by Metal3, unprotected on Metal2 Metal3
 
-The other four gates on R34 stand between 183 and 197. The trial R37 below ran the
-ECO with the rule on R35's tree.
+The other four gates on R34 stand between 183 and 197.
+
+Trial R37
+---------
+
+R37 routed R35's clock tree again (``/var/cache/moorhen-hist/t36``, ORFS called stage by
+stage at 6 threads as R35 was, then the Makefile's ECO loop by hand) with commit
+9bdc865. Its route repeated R35's, and the ECO ran two rounds::
+
+    eco: worst setup 0.511 ns, worst hold 0.067 ns
+    antenna_rule: u_read_router/_528_/A_N on u_read_router/_096_: 199.26 against 200 by Metal3, unprotected on Metal2 Metal3
+    antenna_rule: output1797/A on net2865: 187.23 against 200 by Metal4, unprotected on Metal2 Metal3 Metal4
+    eco: 2 gates need a diode by the antenna rule
+    ...
+    max displacement            3.6 u
+    eco: 2 of 9041 signal nets routed again
+    eco: 0 router violations
+    eco: 0 untouched nets with changed wires
+    ...
+    antenna_rule: 18348 pins read, 214 over 90% of the limit with no diffusion counted, 0 of them over it on the layers that their wires leave unprotected
+    eco: the level meets timing and the antenna rule
+
+The check step reads the ECO's start database, whose wires extraction has reordered,
+and gives 199.26 where the repair step reads 199.73 on the same gate. The strict deck
+then found nothing on R37's GDS (``flow/checks/antenna_strict.py``, by hand)::
+
+    antenna_strict: PASS no antenna violation
+
+The ECO took 2.7 minutes, the GDS included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Gates the strict deck finds
+     - Diodes the rule adds
+   * - R35
+     - 1 (200.7)
+     - (no rule)
+   * - R37
+     - 0
+     - 2
 
 The scan input paths
 --------------------
@@ -141,6 +182,7 @@ With the port buffer swapped in the timer on the same parasitics, the path's err
 -11.74% with sg13g2_buf_2, -10.6% with sg13g2_buf_4 and -9.8% with sg13g2_buf_8, so
 the weak port buffer is not the main part of it, and the port buffers were left as
 they are. Moving the north tiles' scan pins to the north edge would shorten these
-paths from about 960 to 570 um of spine, but the architecture puts every scan pin on
-the south edge, and that trial (R38) was stopped at global routing. The pending row
-keeps this path with its figures.
+paths from about 960 to 570 um of spine. Trial R38 (``/var/cache/moorhen-hist/t37``,
+never committed) placed them there, but the architecture puts every scan pin on the
+south edge, so it was stopped in global routing and the pins stay. In the clean run R36
+these paths pass, at -9.17% at worst (runs/r36_clean_signoff.rst).

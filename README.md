@@ -10,48 +10,44 @@ two frame sets. The top (`moorhen_hist`) holds the input pipeline, the configura
 packet decoder, the broadcast to the tiles, the root clock gates and the read channel.
 It is implemented on IHP SG13G2 with OpenROAD-flow-scripts.
 
-![Routed top, moorhen_hist, with its four tiles as black boxes (run R34, commit 8ae39c9)](doc/pictures/moorhen_hist_routed.png)
+![Routed top, moorhen_hist, with its four tiles as black boxes (run R36, commit 9bdc865)](doc/pictures/moorhen_hist_routed.png)
 
-**Both levels are signed off from a clean checkout.** Run R34 (commit 8ae39c9) built
-both levels from committed files with `make -k signoff` and ran the sign-off command
-(`signoff`, version 1.6d) on each: SIGNOFF PASS on `hist_tile` (29 passed). The top
-passed every check but `record`, since its setup slack had moved from R29's recorded
-+0.313 ns to +0.461 ns; `signoff run --record` then wrote R34's figures and gave
-SIGNOFF PASS on both levels. Both results of the flow bring-up are met: the RC
-correlation on the routed tile, and the global route margins on both levels. Two of
-the project's own checks fail on R34: the RC correlation of the top, which the
-specification asks of the tile only and which is reported (3 of 200 paths over), and
-the strict form of the kit's antenna deck (one gate at a ratio of 200.4 against 200).
-The tile's Liberty, which missed by 0.1 ps at fast in R29, now passes at every corner.
-Commit 5ccbd35, after R34, fixes the cause of two of the top's three correlation
-misses, and trial R35 on R34's floorplan then passed that check; it has not been
-through a clean checkout. See Open and [signoff/pending](signoff/pending). Release 1.1
-remains R22's layouts.
+**Both levels are signed off from a clean checkout, and every own check passes.** Run
+R36 (commit 9bdc865) built both levels from committed files with `make -k signoff`
+and ran the sign-off command (`signoff`, version 1.6d) on each: SIGNOFF PASS on
+`hist_tile` (29 passed) and on `moorhen_hist` (30 passed) at the first run, `record`
+included, then every own check and its bad input, with exit 0 in 115 min. Both results
+of the flow bring-up are met: the RC correlation on the routed tile, and the global
+route margins on both levels. The top's RC correlation, reported by the same check,
+meets the tile's limits too (no path over 10%), and the strict form of the kit's
+antenna deck finds nothing on the top's GDS, since the top's timing ECO now applies an
+antenna rule of the set-up. Nothing stands in [signoff/pending](signoff/pending).
+Weaknesses that remain are listed under Status.
 
 ## Targets and measured results
 
-Every figure comes from run R34 on commit 8ae39c9 unless the last column names
+Every figure comes from run R36 on commit 9bdc865 unless the last column names
 another run. Run records are in [runs/](runs/). "Sign-off" is the whole `signoff run
-signoff/LEVEL.toml` of R34.
+signoff/LEVEL.toml` of R36.
 
 | Target (block implementation specification) | Required | Measured | Source |
 |---|---|---|---|
-| Pixel clock 137.5 MHz, setup at slow 1.08 V 125 C with OCV, 0.2 ns uncertainty | slack >= 0 | tile +0.057 ns; top +0.461 ns | sign-off of each level |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | tile +0.053 ns; top +0.062 ns | sign-off of each level |
+| Pixel clock 137.5 MHz, setup at slow 1.08 V 125 C with OCV, 0.2 ns uncertainty | slack >= 0 | tile +0.057 ns; top +0.515 ns | sign-off of each level |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | tile +0.053 ns; top +0.053 ns | sign-off of each level |
 | Microcontroller clock 50 MHz asynchronous, 0.6 ns setup and 50 ps hold uncertainty | slack >= 0 | met: every setup, hold and recovery item of the top passes | top sign-off |
-| Scan shift 25 MHz | slack >= 0 | met in shift mode at both levels; flat shift setup +5.12 ns at slow, hold +0.052 ns at fast | sign-off; `make check-flat-timing` |
+| Scan shift 25 MHz | slack >= 0 | met in shift mode at both levels; flat shift setup +5.13 ns at slow, hold +0.052 ns at fast | sign-off; `make check-flat-timing` |
 | Full scan, every chain shifts | all chains | tile chains of 1,035 and 1,036 flops, top chains of 918, 919 and 62, all flushed at 40 ns | `make check-scan-tile check-scan-top` |
 | Input delay 2.6 ns (pixels, packets), 10 ns (read request); output delay 10 ns | as stated | constrained as stated and met | top sign-off |
 | Starting utilization | tile 52%, top 58% | tile 51.3%, top spine 58.2% | `flow/checks/utilization.py --start` |
 | Plain channels between tiles | <= 30 um | 29.82 um | floorplan |
 | Outline, 2:1, fixed at RTL freeze | top 3,067.20 x 1,530.90 um, tile 1,425.60 x 669.06 um | as stated: 4,695,576.5 and 953,811.9 um2 against the locked goals of 4,695,577 and 953,812 um2 | sign-off `goals` |
-| Idle standard-cell power (clock running, no valid pixels) | <= 15% of full load | 6.92% (5.86 of 84.69 mW, typical corner, gate-level activity of the final netlists) | `flow/checks/idle_power.py` |
+| Idle standard-cell power (clock running, no valid pixels) | <= 15% of full load | 6.92% (5.87 of 84.75 mW, typical corner, gate-level activity of the final netlists) | `flow/checks/idle_power.py` |
 | Flops behind clock gates | >= 90% | 97.2% (9,948 of 10,235) | `flow/checks/clock_gating.py` |
-| Static IR drop per rail (split 2.0% tile, 1.0% top) | <= 3% | VDD 0.092% (tile 0.026%, top 0.066%), VSS 0.073% | `flow/checks/ir_share.py` on both sign-off reports |
+| Static IR drop per rail (split 2.0% tile, 1.0% top) | <= 3% | VDD 0.087% (tile 0.026%, top 0.061%), VSS 0.073% | `flow/checks/ir_share.py` on both sign-off reports |
 | Throughput, two pixels per clock without stalls | >= 275 Mpixel/s | 275.03 Mpixel/s | bench, sign-off |
-| RC used before extraction against OpenRCX, routed tile | 5% total capacitance, 10% delay on each of the 200 worst paths | -0.06% capacitance, worst path -9.72% | `make check-rc-correlation-tile`, [doc/correlation.rst](doc/correlation.rst) |
+| RC used before extraction against OpenRCX, routed tile | 5% total capacitance, 10% delay on each of the 200 worst paths | -0.06% capacitance, worst path -9.72%; the top, reported: -1.11%, worst path -9.17% | `make check-rc-correlation-tile check-rc-correlation-top`, [doc/correlation.rst](doc/correlation.rst) |
 | No endpoint that meets its margin after global routing fails after routing and extraction | met | met on both levels, in func and shift, setup at slow and hold at fast | `make check-margins` |
-| Technology set-up generated from the installed kit at build time, only removing or tightening | generated | generated by `make kit` (flow/kit/make_setup.py). Its don't-use list, cell lists and margins only remove or tighten. Its layer RC replaces the kit's with values measured against OpenRCX, which is neither ([doc/flow.rst](doc/flow.rst)) | R34 |
+| Technology set-up generated from the installed kit at build time, only removing or tightening | generated | generated by `make kit` (flow/kit/make_setup.py). Its don't-use list, cell lists and margins only remove or tighten. Its layer RC replaces the kit's with values measured against OpenRCX, which is neither ([doc/flow.rst](doc/flow.rst)) | R36 |
 | Flat timing across the hierarchy | slack >= 0 | setup +0.052 ns at slow, hold +0.052 ns at fast | `make check-flat-timing` |
 | Planned size | tile about 16,000, top about 9,000 cells | tile 15,519, top 4,144 cells (synthesis) | sign-off `size` |
 
@@ -76,7 +72,7 @@ Closed:
 - Proofs: the read sum by k-induction, and the bank update's counts unbounded by
   k-induction (smtbmc with yices) with strengthening assertions, which four broken
   forwarding copies fail (`make proofs proofs-broken`).
-- Both levels through GDS from a clean checkout (R34), DRC and LVS clean, with no router
+- Both levels through GDS from a clean checkout (R36), DRC and LVS clean, with no router
   violation, through one technology set-up: the same generated margins and a layer RC
   measured against OpenRCX, each layer's capacitance fitted to the nets' OpenRCX
   capacitance over their estimated lengths with the total held. The top adds its own
@@ -84,57 +80,58 @@ Closed:
   0.75 ns at global routing, called for by the 0.727 ns that its commit paths lost in
   run R18, a transition limit of 0.75 ns in its flow constraints, and every third
   track of Metal3 and Metal5 kept free in the channels between the tiles during
-  detailed routing (runs/r25_channel_tracks.rst). Since R34, repeaters nearer the
+  detailed routing (runs/r25_channel_tracks.rst). Repeaters nearer the
   spine's edge than a channel stay out of the channel fence, each root clock gate's
-  enable register and inverter are moved beside the gate (fixed there since commit
-  5ccbd35), each output port's driver is fixed in its pin's row at the core's edge, and
-  antennas are repaired again at the end of global routing with a 20% ratio margin
-  (runs/r31_trials.rst).
+  enable register and inverter are fixed beside the gate, each output port's driver is
+  fixed in its pin's row at the core's edge, and antennas are repaired again at the end
+  of global routing with a 20% ratio margin (runs/r31_trials.rst, R36).
 - The timing ECO stage is on for both levels and routes again only the nets of changed
-  or moved cells (runs/r16_eco_incremental.rst). In R34 both levels met timing at the
-  ECO's first check (tile +0.052 ns, top +0.453 ns) and passed through unchanged.
+  or moved cells (runs/r16_eco_incremental.rst). In R36 both levels met timing at the
+  ECO's first check (tile +0.052 ns, top +0.511 ns). The tile passed through unchanged.
+  The top's ECO ran one round for the set-up's antenna rule, which traces each gate's
+  joins to diffusion layer by layer on the routed wires, as the strict deck does: it put
+  diodes on 2 gates and routed 2 of 9,041 nets again (runs/r37_antenna_rule.rst).
 - The tile's abstract carries each pin's antenna gate and diffusion areas, so sign-off's
   antenna check at the top judges the nets across the tile edge. Each tile input's diode
   is fixed at a free site of its pin's row at the tile edge, 5.6 um from the pin by
   median (R29: 35 um, and two nets over the strict deck's limit). The stricter form of
-  the kit's antenna deck, which counts only the diodes that a net reaches, passed on
-  R22's and trial R32's top GDS with the tiles in it (`make check-antenna-strict`), and
-  finds one gate at 200.4 on R34's (Open).
+  the kit's antenna deck, which counts only the diodes that a net reaches, passes on
+  R36's top GDS with the tiles in it (`make check-antenna-strict`). It found one gate at
+  200.4 on R34's, which OpenROAD's check had passed at 199.47.
 - Hand-off views of both levels from `make handoff`: GDS, LEF, Liberty at slow, typical
   and fast, netlists, SPEF per corner and SDC per mode ([doc/integration.rst](doc/integration.rst)).
   The tile's Liberty matches its extracted timing within 10 ps or 1% in every figure
-  at slow, typical and fast (worst -9.5, -9.0 and -8.2 ps in R34; `make
+  at slow, typical and fast (worst -9.5, -9.0 and -8.2 ps in R36; `make
   check-handoff-liberty`). Each output's driver now sits at its pin, fixed in the pin's
   row. That driver is the port buffer, `sg13g2_buf_1`, so the output tables end
   at 0.30 pF, and R18's misses, all at 0.58 pF and more, lie beyond them. A load above
   0.30 pF is extrapolated and not checked. The top's LEF matches its GDS pins (`make check-handoff-lef`).
 - Own checks of utilization, clock gating, idle power, TopMetal2 spacing, IR share, scan
   flush, flat timing, RC correlation, margins, antennas and the hand-off views, each
-  run on its bad input by `make own-checks-broken`. In R34 every bad input failed as
-  it must.
+  run on its bad input by `make own-checks-broken`. In R36 every own check passed and
+  every bad input failed as it must (runs/r36_clean_signoff.rst).
+- The top's RC correlation, which the specification asks of the tile only, is reported
+  by the same check and meets the tile's limits in R36: -1.11% in total capacitance, and
+  no path of the 200 worst over 10% (worst -9.17%). R34's two root gates' enable paths
+  are gone (commit 5ccbd35).
 
-Open (each in [signoff/pending](signoff/pending) with its figure):
+Open: nothing stands in [signoff/pending](signoff/pending). Weaknesses found by the
+runs and left as they are:
 
-- The top's RC correlation, which the specification asks for on the tile only, is
-  reported: -1.61% in total capacitance, and 3 of its 200 worst paths are more than 10%
-  off in R34, so `make check-rc-correlation-top` fails. Two are root gates' enable
-  paths (-14.35% and -14.08%): the tile-edge diodes, fixed when global routing starts,
-  pushed the inverters between each enable register and its gate 90 and 96 um away.
-  Commit 5ccbd35 fixes those cells beside their gates, and trial R35 on R34's floorplan
-  then passed (0 of 200 over, worst -9.17%, runs/r31_trials.rst); that commit has not
-  been through a clean checkout. The third is a scan input, `scan_in[2]` to the east
-  tile's first chain (-11.74%). The scan input paths are short (0.47 to 0.90 ns) and
-  carry one to three long Metal4 nets in the strip beside the tiles, where OpenRCX
-  reads 0.10 to 0.25 fF/um against the set-up's 0.18, so they have landed between
-  -11.7% and +18.9% in runs R31 to R35; a per-layer table can't carry that spread
-  ([doc/correlation.rst](doc/correlation.rst), Results).
-- The strict form of the kit's antenna deck finds one gate over the limit on R34's top
-  GDS: the D input of `u_stream_broadcast/g_tile[0].data1[18]` at 200.4 against 200
-  (`make check-antenna-strict`). Its net reaches its driver only above Metal4, and
-  OpenROAD's check, which counts the driver's diffusion on every layer, reads it at
-  199.47 and passes it, so neither repair adds a diode. Sign-off's antenna check passes.
-  R29's two tile-edge nets are gone. The next step is a set-up antenna rule that does
-  not let a driver's diffusion raise the limit.
+- The top's scan input paths are the closest to the correlation limit (-9.17% in
+  R36). They are short (0.47 to 0.90 ns) and carry one to three long nets each through
+  the spine to a tile's scan pin, where a long Metal2 run gets the set-up's Metal2
+  figure, lowered by the estimate's pin stubs, and the spine's buses add coupling. They
+  have landed between -11.7% and +18.9% in runs R31 to R36, so a top with a different
+  layout may miss by one of them ([doc/correlation.rst](doc/correlation.rst), Results).
+  The architecture puts every scan pin on the south edge, so the north tiles' scan
+  inputs keep their 960 um of spine.
+- The tile's worst correlated path is at -9.72%, and its setup slack at sign-off is
+  +0.057 ns.
+- On the top, the route stage's own antenna repair took four rounds of the five that
+  the flow allows (10 diodes, then one in each round).
+- ECO clock nets are routed without their non-default rule, and the tile's output
+  tables end at the port buffer's 0.30 pF (a load above it is extrapolated).
 
 Note on the limits: the locked planned size of the tile (cells = 32,000) is twice the
 specification's "about 16,000", so the sign-off size check allows three times the
@@ -151,8 +148,9 @@ specification's figure. The top's (8,200) is twice its synthesized 4,100 cells.
 | `make -k signoff` | `make all`, then the sign-off command on the tile (`signoff-tile`) and the top (`signoff-top`), and every own check with its bad input (`own-checks`) |
 
 Every stage rebuilds when the content of its inputs changes. `build/` may be a link to
-a cache folder. The flow runs with 8 threads (`NUM_CORES`). R34's `make -k signoff`
-took 112 min on this machine, with trial runs beside it (R22 alone: 128 min).
+a cache folder. The flow runs with 8 threads (`NUM_CORES`). R36's `make -k signoff`
+took 115 min on this machine, with a trial beside it for its first 27 min (R22
+alone: 128 min).
 
 Tools the project needs: the `signoff` command (sign-off 1.6d, the project's
 sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, the
