@@ -87,3 +87,5 @@ r36,2026-12-26,9bdc865,hist_tile,signoff,0.057,0,0.053,0,0,329012,r36_clean_sign
 r36,2026-12-26,9bdc865,moorhen_hist,signoff,0.515,0,0.053,0,0,218336,r36_clean_signoff.rst
 r36,2026-12-26,9bdc865,hist_tile,margins (own),0.052,0,0.042,,,,r36_clean_signoff.rst
 r36,2026-12-26,9bdc865,moorhen_hist,margins (own),0.511,0,0.067,,,,r36_clean_signoff.rst
+r39,2026-12-26,7c0d63e,hist_tile,signoff --release,0.057,0,0.053,0,0,329012,r39_release.rst
+r39,2026-12-26,7c0d63e,moorhen_hist,signoff --release,0.515,0,0.053,0,0,218336,r39_release.rst

@@ -22,7 +22,8 @@ route margins on both levels. The top's RC correlation, reported by the same che
 meets the tile's limits too (no path over 10%), and the strict form of the kit's
 antenna deck finds nothing on the top's GDS, since the top's timing ECO now applies an
 antenna rule of the set-up. Nothing stands in [signoff/pending](signoff/pending).
-Weaknesses that remain are listed under Status.
+Release 1.2 takes R36's layouts, to which run R39 applied the release bars. Weaknesses
+that remain are listed under Status.
 
 ## Targets and measured results
 
@@ -171,6 +172,27 @@ SymbiYosys with z3 and yices, KLayout and Python 3.
 | [runs/](runs/) | The run table and the records of runs that decided something |
 | [signoff/pending](signoff/pending) | Every open miss with its figure |
 
+## Release 1.2
+
+Release 1.2 is the commit that adds this section. Its layouts are those of run R36,
+`make -k signoff` from a clean checkout of commit 9bdc865, in which both levels passed
+sign-off and every own check passed. Later commits change no input of the layouts:
+they fix the count of rules that the strict antenna check prints, and add documents
+and records. `signoff run --record` wrote R36's figures to
+[runs/signoff.csv](runs/signoff.csv) on R36's databases, and run R39 applied the
+release bars (`signoff run signoff/LEVEL.toml --release`) at commit 7c0d63e: SIGNOFF
+PASS on `hist_tile` (29 passed) and SIGNOFF PASS on `moorhen_hist` (30 passed), as
+printed. Nothing stands in [signoff/pending](signoff/pending). The records are
+runs/r36_clean_signoff.rst and runs/r39_release.rst.
+
+Against Release 1.1 (R22), the flow adds the layer table fitted to the estimate's
+lengths, the free channel tracks, the top's transition limit, the output drivers fixed
+at their pins, the tile-edge diodes fixed at the tile's pins, the fence rule, the root
+gates' enables fixed beside their gates, the antenna repair with a 20% margin at
+global routing and the antenna rule in the top's ECO (runs/r25_channel_tracks.rst,
+runs/r31_trials.rst, runs/r37_antenna_rule.rst). Runs R29 and R34 were clean-checkout
+runs of earlier states of that flow and are no release.
+
 ## Release 1.1
 
 Release 1.1 is the commit that adds this section. Its layouts are those of run R22,
@@ -181,16 +203,9 @@ records. On R22's databases at this commit's configuration, `signoff run --recor
 wrote R22's figures to [runs/signoff.csv](runs/signoff.csv), and run R24 applied the
 release bars (`signoff run signoff/LEVEL.toml --release`): SIGNOFF PASS on `hist_tile`
 (29 passed) and SIGNOFF PASS on `moorhen_hist` (30 passed), as printed. The records are runs/r22_clean_signoff.rst and
-runs/r24_release.rst. The open item above, the top's RC correlation, is the
-project's own result and names no sign-off check.
-
-The flow changed after Release 1.1 (commits 2eab3ba and 683954b: the layer table's
-fit, the free channel tracks, the top's transition limit; commits bcc2b20 to 8ae39c9:
-fixed output drivers, tile-edge diodes, the fence rule, root enables and the antenna
-margin). Runs R29 and R34 are clean-checkout runs of that flow and are no release:
-R34 adds one miss of an own check against R22 (a gate at 200.4 in the strict antenna
-deck). [runs/signoff.csv](runs/signoff.csv) now holds R34's figures; Release 1.1's
-commit holds R22's.
+runs/r24_release.rst. At Release 1.1 one of the project's own results was open, the
+top's RC correlation, which names no sign-off check. Release 1.1's commit holds R22's
+figures in runs/signoff.csv.
 
 ## Release 1.0
 
