@@ -290,13 +290,14 @@ signoff-tile: all
 signoff-top: all
 	signoff run signoff/moorhen_hist.toml -j $(NUM_CORES) --out $(BUILD)/signoff/moorhen_hist
 
-own-checks: all handoff checks check-antenna-strict check-clock-gating check-scan-tile check-scan-top check-rc-correlation check-margins \
+own-checks: all handoff checks check-antenna-strict check-clock-gating check-scan-tile check-scan-top check-rc-correlation rc-classes-top check-margins \
   check-flat-timing check-handoff-liberty check-handoff-lef proofs xcheck own-checks-broken
 
 # Each own check on its bad input, which it must fail
 .PHONY: own-checks-broken
 own-checks-broken: all check-setup-broken check-scan-tile-broken check-scan-top-broken check-rc-correlation-broken check-margins-broken \
-  check-flat-timing-broken check-handoff-liberty-broken check-handoff-lef-broken check-pin-antenna-broken check-antenna-strict-broken proofs-broken
+  check-flat-timing-broken check-handoff-liberty-broken check-handoff-lef-broken check-pin-antenna-broken check-antenna-strict-broken proofs-broken \
+  check-fingerprints-broken
 
 proofs:
 	$(PYTHON) tests/formal/run_proofs.py --out $(BUILD)/formal
@@ -306,6 +307,42 @@ proofs-broken:
 
 xcheck:
 	bash tests/xcheck/run.sh
+
+# Stage fingerprints of each level: the SHA-256 of the DEF that OpenROAD
+# writes from each stage database, with a few counts, none of which depends
+# on the build folder (flow/scripts/fingerprint.py). The release's own set is
+# committed in runs/fingerprints, and check-fingerprints fails on any stage
+# of a rebuild that differs from it and names the first one, so that an ECO
+# on the release starts from the released databases only after it passes.
+FINGERPRINTS = $(BUILD)/fingerprints
+RELEASE_FINGERPRINTS ?= $(ROOT)/runs/fingerprints
+FINGERPRINT = $(PYTHON) $(SCRIPTS)/fingerprint.py
+FINGERPRINT_LEVELS = hist_tile moorhen_hist
+
+$(FINGERPRINTS)/%.tsv: $(BUILD)/%/final.odb $(SCRIPTS)/fingerprint.py
+	mkdir -p $(FINGERPRINTS)
+	$(FINGERPRINT) write --level $* --results $(call results,$*) --eco $(call eco_results,$*) \
+	  --work $(FINGERPRINTS) --jobs $(NUM_CORES) --out $@
+
+.PHONY: fingerprints check-fingerprints check-fingerprints-broken
+fingerprints: $(foreach level,$(FINGERPRINT_LEVELS),$(FINGERPRINTS)/$(level).tsv)
+
+check-fingerprints: fingerprints
+	status=0; for level in $(FINGERPRINT_LEVELS); do \
+	  $(FINGERPRINT) compare --expected $(RELEASE_FINGERPRINTS)/$$level.tsv --actual $(FINGERPRINTS)/$$level.tsv || status=1; \
+	done; exit $$status
+
+# A release table with one stage's fingerprint changed must fail, and name
+# that stage as the first that differs
+check-fingerprints-broken:
+	mkdir -p $(BUILD)/fingerprints_broken
+	awk -F '\t' 'BEGIN { OFS = "\t" } $$2 == "3_3_place_gp" { $$3 = "x" $$3 } { print }' \
+	  $(RELEASE_FINGERPRINTS)/moorhen_hist.tsv > $(BUILD)/fingerprints_broken/moorhen_hist.tsv
+	if $(FINGERPRINT) compare --expected $(RELEASE_FINGERPRINTS)/moorhen_hist.tsv \
+	  --actual $(BUILD)/fingerprints_broken/moorhen_hist.tsv | tee $(BUILD)/fingerprints_broken/compare.txt; then \
+	  echo "fingerprint: FAIL the changed table passed"; exit 1; fi
+	grep -q "^fingerprint: FAIL first stage that differs: moorhen_hist 3_3_place_gp$$" $(BUILD)/fingerprints_broken/compare.txt
+	@echo "fingerprint: the changed table fails as it must"
 
 # Own checks of the targets that sign-off does not measure
 include $(ROOT)/flow/checks/checks.mk
@@ -320,4 +357,4 @@ include $(ROOT)/flow/ci/ci.mk
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/kit $(BUILD)/hist_tile $(BUILD)/moorhen_hist $(BUILD)/handoff $(BUILD)/flat
+	rm -rf $(BUILD)/kit $(BUILD)/hist_tile $(BUILD)/moorhen_hist $(BUILD)/handoff $(BUILD)/flat $(BUILD)/fingerprints

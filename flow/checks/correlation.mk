@@ -98,6 +98,25 @@ measure-layer-rc-$(2): $$($(1)_CORRELATION)/extracted_paths.tsv $(BUILD)/$(1)/fi
 	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --rules $(CORRELATION_RULES) \
 	  --out $$($(1)_CORRELATION)/layer_rc.txt $$(LAYER_RC_WRITE) $$(if $$(RUN),--source "run $$(RUN)")
 
+# Trial of another layer RC file, RC_TABLE, on the level's own global route:
+# the estimate is written again with it and judged as the check judges the
+# flow's own. It shows what a table would give on a layout that the table
+# did not shape, since the repair used the flow's own.
+.PHONY: rc-table-trial-$(2)
+$(1)_TABLE_TRIAL = $(CORRELATION_OUT)/$(1)_table_trial
+rc-table-trial-$(2): $$($(1)_CORRELATION)/extracted_paths.tsv $(CORRELATION_SCRIPTS)/estimate_table.tcl
+	test -n "$$(RC_TABLE)" || { echo "rc_table_trial: FAIL no RC_TABLE given"; exit 1; }
+	mkdir -p $$($(1)_TABLE_TRIAL)
+	TABLE_SLOW_LIBS="$$($(1)_CORRELATION_LIBS_slow)" TABLE_FAST_LIBS="$$($(1)_CORRELATION_LIBS_fast)" \
+	  TABLE_ODB=$(call results,$(1))/5_1_grt.odb TABLE=$$(RC_TABLE) TABLE_SPEF=$$($(1)_TABLE_TRIAL)/estimated.spef \
+	  openroad -no_init -exit $(CORRELATION_SCRIPTS)/estimate_table.tcl 2>&1 | tee $$($(1)_TABLE_TRIAL)/estimate_table.log
+	$$(call $(1)_estimate,$$($(1)_TABLE_TRIAL),$$($(1)_TABLE_TRIAL)/estimated_slow.spef)
+	$(PYTHON) $(CORRELATION_SCRIPTS)/rc_correlation.py --database $(call results,$(1))/6_final.odb \
+	  --extracted-spef $$($(1)_CORRELATION)/extracted_slow.spef --extracted-paths $$($(1)_CORRELATION)/extracted_paths.tsv \
+	  --estimated-spef $$($(1)_TABLE_TRIAL)/estimated_slow.spef --estimated-paths $$($(1)_TABLE_TRIAL)/estimated_paths.tsv \
+	  --layer-rc $$(RC_TABLE) --rules $(CORRELATION_RULES) --out $$($(1)_TABLE_TRIAL) \
+	  --routed-lengths $$($(1)_CORRELATION)/routed_lengths.csv --estimate-lengths $(call results,$(1))/5_1_grt_lengths.tsv
+
 # Endpoint slacks of each check and mode, after global routing with the
 # flow's estimate and at the end with the scaled extraction
 $$($(1)_CORRELATION)/margins/global_route_%.tsv: $(BUILD)/$(1)/final.odb $(CORRELATION_SCRIPTS)/margin_table.tcl \
@@ -133,6 +152,19 @@ endef
 
 $(eval $(call correlation,hist_tile,tile))
 $(eval $(call correlation,moorhen_hist,top))
+
+# Where the top's estimate and its routed layout part, net by net: stubs,
+# layer figures of each population of nets (the spine's, the clock's and
+# those that reach a tile, a port or a channel), usage and strap detours
+# (flow/checks/rc_classes.py). A report, written on every own-checks run.
+.PHONY: rc-classes-top
+rc-classes-top: $(moorhen_hist_CORRELATION)/extracted_paths.tsv $(CORRELATION_SCRIPTS)/rc_classes.py
+	openroad -python -no_splash -exit $(CORRELATION_SCRIPTS)/rc_classes.py \
+	  --grt-odb $(call results,moorhen_hist)/5_1_grt.odb --final-odb $(call results,moorhen_hist)/6_final.odb \
+	  --estimate-lengths $(call results,moorhen_hist)/5_1_grt_lengths.tsv \
+	  --routed-lengths $(moorhen_hist_CORRELATION)/routed_lengths.csv \
+	  --extracted-spef $(moorhen_hist_CORRELATION)/extracted_nominal.spef \
+	  --layer-rc $(moorhen_hist_CORRELATION_LAYER_RC) --out-dir $(moorhen_hist_CORRELATION)/classes $(if $(RUN),--source "run $(RUN)")
 
 # The tile's checks under their former names
 .PHONY: check-rc-correlation check-rc-correlation-broken check-margins check-margins-broken

@@ -15,7 +15,8 @@ ci-function:
 	signoff run signoff/moorhen_hist.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/moorhen_hist
 	signoff run signoff/hist_tile.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/hist_tile
 
-# Model, unit tests, proofs and the four-state reset check
+# Model, unit tests, proofs, the four-state reset check and the fingerprint
+# comparison on a changed release table
 ci-tests:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) tests/unit/tile/run_tests.py --out $(CI_OUT)/unit_tile
@@ -24,6 +25,7 @@ ci-tests:
 	$(PYTHON) tests/formal/run_proofs.py --only bank_update --task cover --task induction --out $(CI_OUT)/formal
 	$(PYTHON) tests/formal/run_proofs.py --broken --out $(CI_OUT)/formal-broken
 	bash tests/xcheck/run.sh
+	$(MAKE) --no-print-directory check-fingerprints-broken
 
 # Tile through placement, its floorplan, scan and supply checks, and the early
 # sign-off of the placed tile and of the top's netlist

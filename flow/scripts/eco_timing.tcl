@@ -50,7 +50,11 @@ if { $step == "check" } {
     close $needed
     puts "eco: the level misses, so it is repaired"
   } else {
-    puts "eco: the level meets timing and the antenna rule"
+    if { [env_var_exists_and_non_empty ANTENNA_RULE_MARGIN] } {
+      puts "eco: the level meets timing and the antenna rule"
+    } else {
+      puts "eco: the level meets timing; it takes no antenna rule"
+    }
   }
   exit
 }
