@@ -455,6 +455,23 @@ SRAM reads, bank updates and reset paths, whose delay is mostly the macro's and 
 cells'. The top's worst paths are long wires and deep logic, and its short scan input
 paths, where one net decides the error.
 
+A rebuild of Release 1.2 on another machine gave a different top (runs/r40_rebuild.rst),
+and on it one commit path of the packet decoder read -10.89%
+(``u_packet_decoder/head[0]`` to ``cfg_data[13]``), which stands in signoff/pending.
+Read from the routed wires of R29, R34 and R36 (``make rc-classes-top``,
+runs/r40_rc_classes.rst), the commit paths do not lose by detours around the strap
+rows: their nets route within about 16% of their estimated lengths, and upright spine
+nets near a TopMetal1 strap route 1.03 to 1.05 times their Manhattan length, as others
+do. They lose because they run where the wires crowd. OpenRCX reads 0.170 fF/um on nets
+whose GCells the global router filled least and 0.205 fF/um where it filled them most
+(correlation 0.53 to 0.57), and the spine's nets read 0.20 fF/um on Metal3 and Metal4
+against 0.18 for the nets that reach the tiles through the channels. The estimate has one
+figure per layer, no via term and a Metal2 stub at each pin that the global router's
+GCell sets, so it can take none of this, and the commit class's worst of some 88 paths
+lands between -7.3% and -10.9% on the layouts seen. Five other layer tables were judged
+on the three layouts; none moved the class far enough without breaking the 5% limit on
+the total or being picked by its result on the judged paths, and the table is unchanged.
+
 .. list-table:: Margins, endpoints that met the margin after global routing and fail at the end
    :header-rows: 1
 

@@ -60,6 +60,46 @@ The top is built against the tile's views, so ``final-top`` needs ``views-tile``
 top), and ``picture-tile`` and ``final-picture-tile`` draw the placed and the final
 layout.
 
+Rebuilding exactly
+------------------
+
+A release is its stage databases, and an ECO on it must start from them. The flow's
+settings, hooks and the ORFS scripts that it runs were read for anything that depends
+on the machine, the time or the folder, and none was found: every OpenROAD step runs at
+``NUM_CORES`` threads, the one file listing (ORFS's search for a stage's SDC) and the
+stamps' input lists are sorted, no step has a time limit, and no database holds a
+folder path. ``make fingerprints`` writes, for each level, the
+SHA-256 of the DEF that OpenROAD writes from each stage database (``1_synth`` to
+``6_final`` and the ECO's ``6_final``), with component, net, pin and wire figures
+(``flow/scripts/fingerprint.py``, into ``build/fingerprints/``). The release's own
+tables are committed in ``runs/fingerprints/``, and ``make check-fingerprints``
+compares a rebuild with them, stage by stage, and fails on the first stage that
+differs, naming it. Run it before any ECO on a release:
+
+.. code-block:: console
+
+   make all check-fingerprints NUM_CORES=8
+
+What was measured on this machine (runs/r40_rebuild.rst):
+
+- Two fresh clones in two folders, R36 of commit 9bdc865 and R40 of commit 02489e5,
+  which changes no layout input, gave the same database at every stage of both levels:
+  the same ORFS sha1 of each ``.odb`` and the same fingerprint.
+- The top's global placement from R40's ``3_2_place_iop.odb`` gave the same database
+  at 1, 2, 4, 7, 8 and 15 threads, on all cores, on two, on one, and with the C
+  library's FMA, AVX2 and AVX-512 code paths switched off
+  (``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-AVX512F,...``).
+
+A rebuild of Release 1.2 on another machine of the same kind gave the tile's layout
+exactly and a different top: its global placement ended at the same iteration, 974,
+with 462,256.7 um of wire against R36's 462,526.3 um, so the top differed there or
+before. No stage figure of the earlier top stages and no database of that rebuild is
+at hand, so the first stage that differed, and whether its inputs were equal, could not
+be shown. Nothing in the flow that depends on the host was found. Treat a rebuild on
+another host as a new layout until ``check-fingerprints`` passes on it. When it fails,
+its first failing stage, with the fingerprint of every stage before it equal, is the
+point where the tools on that host part from this one.
+
 Technology set-up
 -----------------
 
@@ -459,6 +499,14 @@ are being reworked.
      - ``make update-layer-rc``, which measures the routed tile and rewrites
        ``flow/kit/layer_rc.tsv``
      - ``layer_rc.txt``
+   * - Where the top's estimate and its routed wires part: Metal2 stubs, each
+       population's capacitance per um, capacitance against the global router's usage,
+       detours at the straps
+     - ``make rc-classes-top`` (in ``own-checks``)
+     - ``classes/rc_classes.txt``
+   * - Another layer RC file judged on the level's own global route
+     - ``make rc-table-trial-top RC_TABLE=FILE`` (or ``-tile``)
+     - ``build/correlation/LEVEL_table_trial/``
    * - Failing on a bad input
      - ``make check-rc-correlation-tile-broken check-margins-broken``
      - ``build/correlation/hist_tile_broken/``, ``build/correlation/margins_broken/``
@@ -466,6 +514,18 @@ are being reworked.
 Measure the layer RC again when the kit's RC, the extraction rules, the routing
 layers or the tile's floorplan change, and judge the correlation on a level that was
 routed with the new set-up, not on the one that the table was measured on.
+
+What the estimate can't see. ``estimate_parasitics -global_routing`` gives each layer
+one capacitance per um. It takes no capacitance for a via (EST-0206), it draws a stub
+of Metal2 from each pin to the centre of its 7.2 um GCell (3.7 to 3.9 um a pin on the
+top, which detailed routing doesn't lay), and the global router keeps its own GCell
+size whatever grid the database holds. OpenRCX, however, reads more per um where the
+wires are crowded: on R36's top, 0.170 fF/um on nets whose GCells the global router
+filled to 0.32 to 0.66, and 0.205 fF/um at 0.87 to 0.98. The spine's nets read
+0.202 and 0.195 fF/um on Metal3 and Metal4, and the nets that reach a tile through a
+channel, beside its free tracks, 0.180. One figure per layer sits between them, so the
+timing paths in the spine come out a few percent short, and their worst lands near the
+10% limit (runs/r40_rc_classes.rst).
 
 Run time
 --------
