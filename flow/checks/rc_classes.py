@@ -55,72 +55,10 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def read_estimate(path):
-    if not os.path.isfile(path):
-        fail(f"no estimate lengths {path}")
-    rows = {}
-    with open(path) as handle:
-        header = handle.readline().rstrip("\n").split("\t")
-        if header[:2] != ["net", "pins"] or not set(LAYERS) <= set(header):
-            fail(f"unexpected header in {path}")
-        index = [header.index(layer) for layer in LAYERS]
-        for number, line in enumerate(handle, 2):
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != len(header):
-                fail(f"unread line {number} of {path}")
-            rows[plain(fields[0])] = (int(fields[1]), [float(fields[i]) for i in index])
-    return rows
-
-
-def read_routed(path):
-    if not os.path.isfile(path):
-        fail(f"no routed lengths {path}")
-    rows = {}
-    with open(path) as handle:
-        header = handle.readline().split()
-        wanted = [f"{layer}_wl" for layer in LAYERS]
-        if header[:2] != ["tool", "net"] or not set(wanted) <= set(header):
-            fail(f"unexpected header in {path}")
-        index = [header.index(column) for column in wanted]
-        for number, line in enumerate(handle, 2):
-            fields = line.split()
-            if not fields:
-                continue
-            if fields[0] != "drt:" or len(fields) != len(header):
-                fail(f"unread line {number} of {path}")
-            rows[plain(fields[1])] = [float(fields[i]) for i in index]
-    return rows
-
-
-def read_spef(path):
-    # Total capacitance of each net in fF
-    if not os.path.isfile(path):
-        fail(f"no SPEF {path}")
-    names, caps = {}, {}
-    scale = None
-    section = None
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("*C_UNIT"):
-                fields = line.split()
-                scale = float(fields[1]) * {"PF": 1e3, "FF": 1.0}[fields[2].upper()]
-            elif line.startswith("*NAME_MAP"):
-                section = "map"
-            elif line.startswith("*PORTS") or line.startswith("*D_NET"):
-                section = None
-                if line.startswith("*D_NET"):
-                    fields = line.split()
-                    if len(fields) != 3 or scale is None:
-                        fail(f"unread net line in {path}: {line.strip()}")
-                    caps[plain(names.get(fields[1], fields[1]))] = float(fields[2]) * scale
-            elif section == "map" and line.strip():
-                fields = line.split()
-                if len(fields) != 2:
-                    fail(f"unread name map line in {path}: {line.strip()}")
-                names[fields[0]] = fields[1]
-    if not caps:
-        fail(f"no net in {path}")
-    return caps
+# The estimate's lengths, the routed lengths and OpenRCX's capacitance in fF
+# are read as the layer RC measurement reads them
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "kit"))
+from measure_layer_rc import read_estimate, read_routed, read_spef  # noqa: E402
 
 
 def read_layer_rc(path):
@@ -160,7 +98,7 @@ def main():
 
     estimate = read_estimate(args.estimate_lengths)
     routed = read_routed(args.routed_lengths)
-    caps = read_spef(args.extracted_spef)
+    caps, _ = read_spef(args.extracted_spef)
     setup, layer_rc_text = read_layer_rc(args.layer_rc)
 
     tech = Tech()
@@ -226,9 +164,9 @@ def main():
     if len(names) < 0.9 * len(caps):
         fail(f"only {len(names)} of {len(caps)} extracted nets are in the database and both lengths")
     kinds = numpy.array([population[name] for name in names])
-    est = numpy.array([estimate[name][1] for name in names])
-    pins = numpy.array([estimate[name][0] for name in names])
-    rout = numpy.array([routed[name] for name in names])
+    est = numpy.array([[estimate[name][layer] for layer in LAYERS] for name in names])
+    pins = numpy.array([estimate[name]["pins"] for name in names])
+    rout = numpy.array([[routed[name][f"{layer}_wl"] for layer in LAYERS] for name in names])
     cap = numpy.array([caps[name] for name in names])
     lines = [f"Estimate against the routed level{' of ' + args.source if args.source else ''}",
              f"database {args.grt_odb}, routed {args.final_odb}",
