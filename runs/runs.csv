@@ -89,3 +89,11 @@ r36,2026-12-26,9bdc865,hist_tile,margins (own),0.052,0,0.042,,,,r36_clean_signof
 r36,2026-12-26,9bdc865,moorhen_hist,margins (own),0.511,0,0.067,,,,r36_clean_signoff.rst
 r39,2026-12-26,7c0d63e,hist_tile,signoff --release,0.057,0,0.053,0,0,329012,r39_release.rst
 r39,2026-12-26,7c0d63e,moorhen_hist,signoff --release,0.515,0,0.053,0,0,218336,r39_release.rst
+r40,2026-12-26,02489e5,hist_tile,signoff,0.057,0,0.053,0,0,329012,r40_rebuild.rst
+r40,2026-12-26,02489e5,moorhen_hist,signoff,0.515,0,0.053,0,0,218336,r40_rebuild.rst
+r41,2026-12-26,a6deadb,hist_tile,signoff,0.057,0,0.053,0,0,329012,r41_clean_signoff.rst
+r41,2026-12-26,a6deadb,moorhen_hist,signoff,0.515,0,0.053,0,0,218336,r41_clean_signoff.rst
+r41,2026-12-26,a6deadb,hist_tile,margins (own),0.052,0,0.042,,,,r41_clean_signoff.rst
+r41,2026-12-26,a6deadb,moorhen_hist,margins (own),0.511,0,0.067,,,,r41_clean_signoff.rst
+r42,2026-12-26,a6deadb,hist_tile,signoff --release,0.057,0,0.053,0,0,329012,r42_release.rst
+r42,2026-12-26,a6deadb,moorhen_hist,signoff --release,0.515,0,0.053,0,0,218336,r42_release.rst

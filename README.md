@@ -10,29 +10,32 @@ two frame sets. The top (`moorhen_hist`) holds the input pipeline, the configura
 packet decoder, the broadcast to the tiles, the root clock gates and the read channel.
 It is implemented on IHP SG13G2 with OpenROAD-flow-scripts.
 
-![Routed top, moorhen_hist, with its four tiles as black boxes (run R36, commit 9bdc865)](doc/pictures/moorhen_hist_routed.png)
+![Routed top, moorhen_hist, with its four tiles as black boxes (run R36, commit 9bdc865; R40 and R41 rebuilt it equal)](doc/pictures/moorhen_hist_routed.png)
 
-**Both levels are signed off from a clean checkout on this machine, and every own check
-passes there; one own result is open for a rebuild on another machine.** Run R36
-(commit 9bdc865) built both levels from committed files with `make -k signoff` and ran
-the sign-off command (`signoff`, version 1.6d) on each: SIGNOFF PASS on `hist_tile` (29
-passed) and on `moorhen_hist` (30 passed) at the first run, `record` included, then
-every own check and its bad input, with exit 0 in 115 min. Run R40 rebuilt Release 1.2
-from a fresh clone of commit 02489e5 here and gave the same database at every stage of
-both levels, and the same sign-off figures (runs/r40_rebuild.rst). A rebuild of the
-same commit on another machine of the same kind gave the tile exactly but a different
-top, which signs off and on which the top's RC correlation, an own check that the
-specification asks of the tile only, finds one packet decoder path at -10.89% against
-the 10% limit. That miss stands in [signoff/pending](signoff/pending): its cause, read
-from the routed wires, is the crowding in the spine that the estimate's one figure per
-layer can't take (runs/r40_rc_classes.rst). Each level's stage databases now carry a
-fingerprint, and `make check-fingerprints` compares a rebuild with Release 1.2's and
-names the first stage that differs. Release 1.2 takes R36's layouts, to which run R39
-applied the release bars. Weaknesses that remain are listed under Status.
+**Release 1.2.1: both levels are signed off from a clean checkout on this machine, a
+rebuild matches the release's stage fingerprints, and every own check passes here; one
+own result is open for a rebuild on another machine.** On this machine (Intel Xeon at
+2.60 GHz, 15 cores), run R41 built both levels from a fresh clone of commit a6deadb
+with `make -k signoff check-fingerprints` and ran the sign-off command (`signoff`,
+version 1.6d) on each: SIGNOFF PASS on `hist_tile` (29 passed) and on `moorhen_hist`
+(30 passed) at the first run, `record` included, every own check and its bad input
+passing, and every stage of both levels equal to Release 1.2's fingerprints, with exit
+0 in 114 min. Run R42 applied the release bars to R41's layouts. Run R40, a fresh clone
+of Release 1.2's commit 02489e5, gave the same databases at every stage too
+(runs/r40_rebuild.rst). A rebuild of Release 1.2 on another machine of the same kind
+gave the tile exactly but a different top, which signs off and on which the top's RC
+correlation, an own check that the specification asks of the tile only, finds one
+packet decoder path at -10.89% against the 10% limit. That miss stands in
+[signoff/pending](signoff/pending): its cause, read from the routed wires, is the
+crowding in the spine, which the estimate's one figure per layer can't take
+(runs/r40_rc_classes.rst). `make check-fingerprints` compares any rebuild with the
+release and names the first stage that differs. Weaknesses that remain are listed
+under Status.
 
 ## Targets and measured results
 
-Every figure comes from run R36 on commit 9bdc865 unless the last column names
+Every figure comes from run R36 on commit 9bdc865, which runs R40 and R41 rebuilt
+equal in every figure, unless the last column names
 another run. Run records are in [runs/](runs/). "Sign-off" is the whole `signoff run
 signoff/LEVEL.toml` of R36.
 
@@ -149,16 +152,19 @@ specification's figure. The top's (8,200) is twice its synthesized 4,100 cells.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage, mutants, model self-test, unit tests, proofs and their broken copies, four-state reset check, the tile through placement with its floorplan, scan and supply checks, early sign-off of both levels, clock gating coverage |
+| `make ci` | The test command: lock, design, bench, coverage, mutants, model self-test, unit tests, proofs and their broken copies, four-state reset check, the tile through placement with its floorplan, scan and supply checks, early sign-off of both levels, clock gating coverage, the fingerprint comparison on a changed release table |
 | `make place-tile`, `make place-top` | One level through placement (stages: `synth-`, `floorplan-`, `place-`, `cts-`, `grt-`, `route-`, `final-`) |
 | `make all` | Every level to GDS from committed files, timing ECO included |
 | `make handoff` | The hand-off views of both levels in `build/handoff/` |
 | `make -k signoff` | `make all`, then the sign-off command on the tile (`signoff-tile`) and the top (`signoff-top`), and every own check with its bad input (`own-checks`) |
+| `make check-fingerprints` | Each level's stage fingerprints (`make fingerprints`) against the release's in `runs/fingerprints/`; fails on the first stage that differs. Run it before an ECO on the release |
+| `make rc-classes-top`, `make rc-table-trial-top RC_TABLE=FILE` | Where the top's estimate and its routed wires part; another layer RC file judged on the top's own global route |
 
 Every stage rebuilds when the content of its inputs changes. `build/` may be a link to
-a cache folder. The flow runs with 8 threads (`NUM_CORES`). R36's `make -k signoff`
-took 115 min on this machine, with a trial beside it for its first 27 min (R22
-alone: 128 min).
+a cache folder. The flow runs with 8 threads (`NUM_CORES`); keep the count fixed, since
+the placer and the router repeat only at the same count. R41's `make -k signoff
+check-fingerprints` took 114 min on this machine with R40 beside it for 72 min
+(R36: 115 min; R22 alone: 128 min).
 
 Tools the project needs: the `signoff` command (sign-off 1.6d, the project's
 sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, the
@@ -178,6 +184,30 @@ SymbiYosys with z3 and yices, KLayout and Python 3.
 | [doc/flat_timing.rst](doc/flat_timing.rst) | Flat timing across the hierarchy |
 | [runs/](runs/) | The run table and the records of runs that decided something |
 | [signoff/pending](signoff/pending) | Every open miss with its figure |
+
+## Release 1.2.1
+
+Release 1.2.1 is the commit that adds this section. Its layouts are those of run R41,
+`make -k signoff check-fingerprints` from a clean checkout of commit a6deadb, in which
+both levels passed sign-off, every own check passed and every stage database of both
+levels matched the fingerprints in [runs/fingerprints/](runs/fingerprints/). Those
+fingerprints are Release 1.2's (run R36), so Release 1.2.1 has Release 1.2's layouts,
+rebuilt; run R40, a fresh clone of commit 02489e5, rebuilt them too. Run R42 applied
+the release bars (`signoff run signoff/LEVEL.toml --release`) to R41's databases at
+commit a6deadb: SIGNOFF PASS on `hist_tile` (29 passed) and SIGNOFF PASS on
+`moorhen_hist` (30 passed), as printed. Later commits change no input of the layouts:
+they fold the estimate report's readers into the layer RC measurement's, and add
+documents, records and the pending row. `runs/signoff.csv` holds R36's figures, which
+R41's equal.
+
+What Release 1.2.1 adds to 1.2: the stage fingerprints and `make check-fingerprints`
+(doc/flow.rst, Rebuilding exactly), which an ECO on the release runs first; the report
+of where the top's estimate and its routed wires part (`make rc-classes-top`) and the
+layer RC trial (`make rc-table-trial-top`); the records R40 to R42; and the open row
+in [signoff/pending](signoff/pending) for the top's RC correlation on the other
+machine's rebuild (-10.89%), which this release does not close. The records are
+runs/r40_rebuild.rst, runs/r40_rc_classes.rst, runs/r41_clean_signoff.rst and
+runs/r42_release.rst.
 
 ## Release 1.2
 
