@@ -96,7 +96,9 @@ endef
 
 # Stage rules of one level: $(call level,LEVEL,SUFFIX,FILES,SDC)
 # Each stage reruns when the content of its inputs or of the stage before
-# it changes, and only then.
+# it changes, and only then. No stamp holds the build folder's path (the set-up
+# names its layer RC file from its own folder, and the settings are stamped
+# relative to the build folder), so a moved build folder runs nothing again.
 COMMON_INPUTS = $(ROOT)/flow/common.mk $(BUILD)/kit/setup.mk $(BUILD)/kit/layer_rc.tcl \
   $(ROOT)/flow/scripts/flow_constraints.tcl
 SCRIPTS = $(ROOT)/flow/scripts
@@ -120,7 +122,7 @@ $(1)_FINAL_INPUTS = $$($(1)_STAMPS)/route.sha $$(if $$($(1)_ECO),$(SCRIPTS)/eco_
 $(1)_FINAL_RESULTS = $$(if $$($(1)_ECO),$$(call eco_results,$(1)),$$($(1)_RESULTS))
 
 $$($(1)_STAMPS)/synth.sha: FORCE | $(BUILD)/kit/setup.mk
-	@$(STAMP) $$@ $$($(1)_SYNTH_INPUTS) --text "$$($(1)_SETTINGS)"
+	@$(STAMP) $$@ $$($(1)_SYNTH_INPUTS) --text "$$(subst $(BUILD)/,,$$($(1)_SETTINGS))"
 $$($(1)_STAMPS)/floorplan.sha: $$($(1)_STAMPS)/synth.sha FORCE
 	@$(STAMP) $$@ $$($(1)_FLOORPLAN_INPUTS)
 $$($(1)_STAMPS)/place.sha: $$($(1)_STAMPS)/floorplan.sha FORCE

@@ -65,10 +65,15 @@ Rebuilding exactly
 
 A release is its stage databases, and an ECO on it must start from them. The flow's
 settings, hooks and the ORFS scripts that it runs were read for anything that depends
-on the machine, the time or the folder, and none was found: every OpenROAD step runs at
-``NUM_CORES`` threads, the one file listing (ORFS's search for a stage's SDC) and the
-stamps' input lists are sorted, no step has a time limit, and no database holds a
-folder path. ``make fingerprints`` writes, for each level, the
+on the machine, the time or the folder. Every OpenROAD step runs at ``NUM_CORES``
+threads, the one file listing (ORFS's search for a stage's SDC) and the stamps' input
+lists are sorted, no step has a time limit, and no database holds a folder path. Two
+stamps did hold one up to commit fa32d4b (Release 1.2.1): the set-up named its layer RC file by its full
+path, and the top's settings named the tile's views by theirs, so a build folder that
+moved ran every stage again, with the same databases. Both are now named from the build
+folder, and a moved build folder runs nothing again.
+
+``make fingerprints`` writes, for each level, the
 SHA-256 of the DEF that OpenROAD writes from each stage database (``1_synth`` to
 ``6_final`` and the ECO's ``6_final``), with component, net, pin and wire figures
 (``flow/scripts/fingerprint.py``, into ``build/fingerprints/``). The release's own

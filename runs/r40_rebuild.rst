@@ -89,7 +89,11 @@ that depends on the machine, the time or the folder. Every OpenROAD step runs at
 ``NUM_CORES`` threads (``-threads``); the flow's own OpenROAD sessions that set a
 count set it from ``NUM_CORES`` or to 1; the only file listing, ORFS's search for a
 stage's SDC, is sorted, as are the stamps' input lists; no step has a time limit; the
-tile's views are the same bytes in R36 and R40. Nothing was found.
+tile's views are the same bytes in R36 and R40. Nothing that reaches a database was
+found. Two stamps held a folder path, which a copy of R41's tree in another folder
+showed by running every stage of the top again: the set-up named its layer RC file by
+its full path, and the top's settings named the tile's views by theirs. They are named
+from the build folder since commit after fa32d4b (run R43, runs/r43_rebuild.rst).
 
 Result
 ------

@@ -380,7 +380,11 @@ def main():
         for stage, value in HOLD_MARGINS:
             out.write(f"export HOLD_MARGIN_{stage.upper()} = {value:.2f}\n")
         if layer_rc_out:
-            out.write(f"export LAYER_PARASITICS_FILE = {layer_rc_out}\n")
+            # Named from the folder of this file as make reads it, so that the
+            # set-up holds no folder path and a stamp that hashes it does not
+            # change when the build folder moves
+            out.write(f"export LAYER_PARASITICS_FILE := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/"
+                      f"{os.path.basename(layer_rc_out)}\n")
     log(f"wrote {include}")
 
     # Write the table
