@@ -320,6 +320,32 @@ in all three layouts, and the other two (the top's table as a floor, or 3% on ev
 figure) are picked by their result on the very paths they are judged on. None was taken
 into the flow, and the top's estimate is as it was.
 
+Trial T41: less of Metal3 for the global router
+-----------------------------------------------
+
+If crowding is the cause, a global route that leaves Metal3 less full should lower the
+spine's capacitance per um where the commit nets run. Trial T41 took R41's tree (R36's
+layout) and set the top's global route adjustment of Metal3 from 0.3 to 0.5, the
+tile's figure, which also reaches placement through its routability mode. It rebuilt
+the top from synthesis (``make final-top``, 8 threads, in
+``/var/cache/moorhen-hist/t41``), then ran ``check-rc-correlation-top`` and
+``rc-classes-top``. Not committed.
+
+- Global route: 938,829 um, 72,811 vias, worst setup +0.49 ns, 7 slew violations at
+  the stage's end; detailed routing clean; the ECO found +0.258 ns (R41: +0.511 ns)
+  and added the antenna rule's 2 diodes.
+- The spine's Metal3 read 0.1932 fF/um (R36: 0.2021) and its total came within -1.4%
+  of the estimate (R36: -2.5%); the nets that reach the tiles read 0.1628 on Metal3
+  and came out +4.0%; 0.167 to 0.202 fF/um from the lowest to the highest quartile of
+  usage.
+- The check failed: 3 of 200 paths over, worst -11.39%, all three the west pixel
+  inputs (``pix_data0[26]``, ``pix_data0[19]``, ``pix_data1[9]`` into the pixel input
+  registers, the 1.4 mm hop through the west channel); total +0.36%; the commit
+  class's worst -8.12% (R36: -7.34%), its mean -2.42%; the scan inputs -2.61% at worst.
+
+Less Metal3 in the global route thinned the spine's Metal3 but did not move the commit
+class, and it put the west channel's nets out of step with the table. It was not kept.
+
 Result
 ------
 
@@ -328,8 +354,9 @@ router knows and the estimate has no term for: per layer one figure, no via term
 stubs fixed to the GCell. It is held by the estimator of the tool. The commit class's
 mean error is -2.6 to -3.0% with a spread of about 3% on each layout, and its worst of
 some 88 paths landed at -7.34% (R36), -9.36% (R29), -9.98% (R34) and -10.9% on the other
-machine's layout. The miss stands in ``signoff/pending`` with that figure. Not tried:
-an estimate outside the tool that takes the global router's usage (it would not be the
+machine's layout. The miss stands in ``signoff/pending`` with that figure. Tried in the routing: less
+of Metal3 for the global router (T41, above), which failed the check on three west
+input paths. Not tried: an estimate outside the tool that takes the global router's usage (it would not be the
 estimate that the repair uses), and a placement that lowers the spine's crowding, which
 the outline and the starting utilization of the specification leave little room for
 (the top's global placement already ends short of its routability target).

@@ -93,7 +93,7 @@ tile's views are the same bytes in R36 and R40. Nothing that reaches a database 
 found. Two stamps held a folder path, which a copy of R41's tree in another folder
 showed by running every stage of the top again: the set-up named its layer RC file by
 its full path, and the top's settings named the tile's views by theirs. They are named
-from the build folder since commit after fa32d4b (run R43, runs/r43_rebuild.rst).
+from the build folder since commit 38191ff (run R43, runs/r43_rebuild.rst).
 
 Result
 ------

@@ -97,3 +97,5 @@ r41,2026-12-26,a6deadb,hist_tile,margins (own),0.052,0,0.042,,,,r41_clean_signof
 r41,2026-12-26,a6deadb,moorhen_hist,margins (own),0.511,0,0.067,,,,r41_clean_signoff.rst
 r42,2026-12-26,a6deadb,hist_tile,signoff --release,0.057,0,0.053,0,0,329012,r42_release.rst
 r42,2026-12-26,a6deadb,moorhen_hist,signoff --release,0.515,0,0.053,0,0,218336,r42_release.rst
+r43,2026-12-26,38191ff,hist_tile,fingerprints,,,,,,,r43_rebuild.rst
+r43,2026-12-26,38191ff,moorhen_hist,fingerprints,,,,,,,r43_rebuild.rst

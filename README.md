@@ -187,7 +187,7 @@ SymbiYosys with z3 and yices, KLayout and Python 3.
 
 ## Release 1.2.1
 
-Release 1.2.1 is the commit that adds this section. Its layouts are those of run R41,
+Release 1.2.1 is commit fa32d4b, which added this section. Its layouts are those of run R41,
 `make -k signoff check-fingerprints` from a clean checkout of commit a6deadb, in which
 both levels passed sign-off, every own check passed and every stage database of both
 levels matched the fingerprints in [runs/fingerprints/](runs/fingerprints/). Those
@@ -195,19 +195,22 @@ fingerprints are Release 1.2's (run R36), so Release 1.2.1 has Release 1.2's lay
 rebuilt; run R40, a fresh clone of commit 02489e5, rebuilt them too. Run R42 applied
 the release bars (`signoff run signoff/LEVEL.toml --release`) to R41's databases at
 commit a6deadb: SIGNOFF PASS on `hist_tile` (29 passed) and SIGNOFF PASS on
-`moorhen_hist` (30 passed), as printed. Later commits change no input of the layouts:
-they fold the estimate report's readers into the layer RC measurement's, and add
-documents, records and the pending row. `runs/signoff.csv` holds R36's figures, which
-R41's equal.
+`moorhen_hist` (30 passed), as printed. Later commits fold the estimate report's
+readers into the layer RC measurement's, add documents, records and the pending row, and (commit 38191ff) name
+the set-up's layer RC file and the top's stamped settings from the build folder, so
+that a moved build folder runs nothing again. Run R43, a fresh clone of commit 38191ff,
+built the same databases at every stage of both levels (`make all check-fingerprints`),
+and ran nothing again once moved. `runs/signoff.csv` holds R36's figures, which R41's
+equal.
 
 What Release 1.2.1 adds to 1.2: the stage fingerprints and `make check-fingerprints`
 (doc/flow.rst, Rebuilding exactly), which an ECO on the release runs first; the report
 of where the top's estimate and its routed wires part (`make rc-classes-top`) and the
-layer RC trial (`make rc-table-trial-top`); the records R40 to R42; and the open row
+layer RC trial (`make rc-table-trial-top`); the records R40 to R43; and the open row
 in [signoff/pending](signoff/pending) for the top's RC correlation on the other
 machine's rebuild (-10.89%), which this release does not close. The records are
-runs/r40_rebuild.rst, runs/r40_rc_classes.rst, runs/r41_clean_signoff.rst and
-runs/r42_release.rst.
+runs/r40_rebuild.rst, runs/r40_rc_classes.rst, runs/r41_clean_signoff.rst,
+runs/r42_release.rst and runs/r43_rebuild.rst.
 
 ## Release 1.2
 
