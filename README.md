@@ -126,8 +126,18 @@ Closed:
 
 Open: [signoff/pending](signoff/pending) holds one row, the top's RC correlation on
 the other machine's rebuild (one path at -10.89%), with its cause and attempts. On this
-machine the top rebuilds exactly and passes (R36, R40). Weaknesses found by the
-runs and left as they are:
+machine the top rebuilds exactly and passes (R36, R40, R41, R43). Weaknesses found by
+the runs and left as they are:
+
+- Where the other machine's top first parted from R36's, and why, is not shown: no
+  database or early stage figure of that rebuild is at hand, and here global placement
+  gives the same result at any thread count, on any cores and with the C library's CPU
+  paths off (runs/r40_rebuild.rst). `make check-fingerprints` on that machine would
+  name the stage.
+- The packet decoder's commit paths lose 2.6 to 3.0% on average from the estimate to
+  OpenRCX, with a spread of about 3%, because they run in the spine's most crowded
+  wiring; their worst landed between -7.34% and -10.89% on the layouts seen
+  (runs/r40_rc_classes.rst).
 
 - The top's scan input paths are the closest to the correlation limit (-9.17% in
   R36). They are short (0.47 to 0.90 ns) and carry one to three long nets each through
