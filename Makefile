@@ -117,7 +117,8 @@ $(1)_PLACE_INPUTS = $$($(1)_STAMPS)/floorplan.sha $(SCRIPTS)/scan_stitch.tcl $(S
   $(SCRIPTS)/place_repair.tcl $(SCRIPTS)/rebuffer_chains.tcl $$(wildcard $(ROOT)/flow/$(1)/channels.tcl $(ROOT)/flow/$(1)/root_enables.tcl $(ROOT)/flow/$(1)/channel_fence.tcl)
 $(1)_CTS_INPUTS = $$($(1)_STAMPS)/place.sha $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/early_clock.tcl $$(wildcard $(ROOT)/flow/$(1)/lift_fence.tcl)
 $(1)_ROUTE_INPUTS = $$($(1)_STAMPS)/cts.sha $(SCRIPTS)/pre_global_route.tcl $(SCRIPTS)/post_global_route.tcl \
-  $(SCRIPTS)/estimate_lengths.tcl $$(wildcard $(ROOT)/flow/$(1)/tile_antennas.tcl $(ROOT)/flow/$(1)/channel_tracks*.tcl)
+  $(SCRIPTS)/estimate_lengths.tcl $(SCRIPTS)/usage_rc.tcl \
+  $$(wildcard $(ROOT)/flow/$(1)/tile_antennas.tcl $(ROOT)/flow/$(1)/channel_tracks*.tcl $(ROOT)/flow/$(1)/usage_rc.tsv)
 $(1)_FINAL_INPUTS = $$($(1)_STAMPS)/route.sha $$(if $$($(1)_ECO),$(SCRIPTS)/eco_timing.tcl $(SCRIPTS)/antenna_rule.tcl)
 $(1)_FINAL_RESULTS = $$(if $$($(1)_ECO),$$(call eco_results,$(1)),$$($(1)_RESULTS))
 

@@ -17,9 +17,11 @@ moorhen_hist_CORRELATION_LIBS_fast = $(CORRELATION_LIBS_fast) $(TILE_VIEWS)/hist
 MARGIN_CORNER_setup = slow
 MARGIN_CORNER_hold = fast
 
-# Layer RC of each level's estimate
+# Layer RC of each level's estimate, and the usage table that scales the
+# top's (flow/scripts/usage_rc.tcl)
 hist_tile_CORRELATION_LAYER_RC = $(BUILD)/kit/layer_rc.tcl
 moorhen_hist_CORRELATION_LAYER_RC = $(BUILD)/kit/layer_rc_moorhen_hist.tcl
+moorhen_hist_USAGE_TABLE = $(ROOT)/flow/moorhen_hist/usage_rc.tsv
 
 # Constraints: the flow's for the paths, each mode's own for the margins
 hist_tile_CORRELATION_SDC = $(ROOT)/flow/scripts/flow_constraints.tcl
@@ -62,8 +64,8 @@ define $(1)_compare
 $(PYTHON) $(CORRELATION_SCRIPTS)/rc_correlation.py --database $(call results,$(1))/6_final.odb \
   --extracted-spef $$($(1)_CORRELATION)/extracted_slow.spef --extracted-paths $$($(1)_CORRELATION)/extracted_paths.tsv \
   --estimated-spef $$(2) --estimated-paths $$(1)/estimated_paths.tsv \
-  --layer-rc $$($(1)_CORRELATION_LAYER_RC) --rules $(CORRELATION_RULES) --out $$(1) \
-  --routed-lengths $$($(1)_CORRELATION)/routed_lengths.csv --estimate-lengths $(call results,$(1))/5_1_grt_lengths.tsv
+  --layer-rc $$($(1)_CORRELATION_LAYER_RC) $$(if $$($(1)_USAGE_TABLE),--usage-table $$($(1)_USAGE_TABLE)) \
+  --rules $(CORRELATION_RULES) --out $$(1) --routed-lengths $$($(1)_CORRELATION)/routed_lengths.csv --estimate-lengths $(call results,$(1))/5_1_grt_lengths.tsv
 endef
 
 $$($(1)_CORRELATION)/estimated_paths.tsv: $$($(1)_CORRELATION)/extracted_paths.tsv $(BUILD)/$(1)/final.odb
@@ -109,12 +111,13 @@ rc-table-trial-$(2): $$($(1)_CORRELATION)/extracted_paths.tsv $(CORRELATION_SCRI
 	mkdir -p $$($(1)_TABLE_TRIAL)
 	TABLE_SLOW_LIBS="$$($(1)_CORRELATION_LIBS_slow)" TABLE_FAST_LIBS="$$($(1)_CORRELATION_LIBS_fast)" \
 	  TABLE_ODB=$(call results,$(1))/5_1_grt.odb TABLE=$$(RC_TABLE) TABLE_SPEF=$$($(1)_TABLE_TRIAL)/estimated.spef \
+	  USAGE_TABLE=$$(USAGE_TABLE) FLOW_DIR=$(ROOT)/flow \
 	  openroad -no_init -exit $(CORRELATION_SCRIPTS)/estimate_table.tcl 2>&1 | tee $$($(1)_TABLE_TRIAL)/estimate_table.log
 	$$(call $(1)_estimate,$$($(1)_TABLE_TRIAL),$$($(1)_TABLE_TRIAL)/estimated_slow.spef)
 	$(PYTHON) $(CORRELATION_SCRIPTS)/rc_correlation.py --database $(call results,$(1))/6_final.odb \
 	  --extracted-spef $$($(1)_CORRELATION)/extracted_slow.spef --extracted-paths $$($(1)_CORRELATION)/extracted_paths.tsv \
 	  --estimated-spef $$($(1)_TABLE_TRIAL)/estimated_slow.spef --estimated-paths $$($(1)_TABLE_TRIAL)/estimated_paths.tsv \
-	  --layer-rc $$(RC_TABLE) --rules $(CORRELATION_RULES) --out $$($(1)_TABLE_TRIAL) \
+	  --layer-rc $$(RC_TABLE) $$(if $$(USAGE_TABLE),--usage-table $$(USAGE_TABLE)) --rules $(CORRELATION_RULES) --out $$($(1)_TABLE_TRIAL) \
 	  --routed-lengths $$($(1)_CORRELATION)/routed_lengths.csv --estimate-lengths $(call results,$(1))/5_1_grt_lengths.tsv
 
 # Endpoint slacks of each check and mode, after global routing with the
@@ -164,7 +167,8 @@ rc-classes-top: $(moorhen_hist_CORRELATION)/extracted_paths.tsv $(CORRELATION_SC
 	  --estimate-lengths $(call results,moorhen_hist)/5_1_grt_lengths.tsv \
 	  --routed-lengths $(moorhen_hist_CORRELATION)/routed_lengths.csv \
 	  --extracted-spef $(moorhen_hist_CORRELATION)/extracted_nominal.spef \
-	  --layer-rc $(moorhen_hist_CORRELATION_LAYER_RC) --out-dir $(moorhen_hist_CORRELATION)/classes $(if $(RUN),--source "run $(RUN)")
+	  --layer-rc $(moorhen_hist_CORRELATION_LAYER_RC) --out-dir $(moorhen_hist_CORRELATION)/classes $(if $(RUN),--source "run $(RUN)") \
+	  $(if $(moorhen_hist_USAGE_TABLE),--usage $(call results,moorhen_hist)/5_1_grt_usage.tsv)
 
 # The tile's checks under their former names
 .PHONY: check-rc-correlation check-rc-correlation-broken check-margins check-margins-broken
@@ -185,6 +189,31 @@ check-margins-broken: $(CORRELATION_SCRIPTS)/margin_table.py $(BUILD)/kit/setup.
 	grep -q "^margin_table: FAIL 1 endpoint of setup " $(MARGIN_BROKEN_OUT)/run.txt
 	grep -q "^margin_table: FAIL 1 endpoint of hold " $(MARGIN_BROKEN_OUT)/run.txt
 	@echo "margin_table: the doctored tables fail as they must"
+
+# Usage table of the top's estimate (flow/scripts/usage_rc.tcl), fitted to
+# OpenRCX on the routed top: the features of each net on the global route
+# database, with the estimate before any scaling, then the least squares
+# fit (flow/kit/measure_usage_rc.py). The limits on usage and stub share
+# are the table's own.
+USAGE_RC_LIMITS = --usage-low 0.3 --usage-high 1.0 --stub-high 0.5
+moorhen_hist_USAGE_FIT = $(CORRELATION_OUT)/moorhen_hist_usage
+.PHONY: measure-usage-rc-top update-usage-rc-top
+measure-usage-rc-top: $(moorhen_hist_CORRELATION)/extracted_paths.tsv $(ROOT)/flow/kit/measure_usage_rc.py \
+  $(ROOT)/flow/kit/usage_features.tcl $(ROOT)/flow/scripts/usage_rc.tcl
+	rm -rf $(moorhen_hist_USAGE_FIT)
+	mkdir -p $(moorhen_hist_USAGE_FIT)
+	FEATURE_SLOW_LIBS="$(moorhen_hist_CORRELATION_LIBS_slow)" FEATURE_FAST_LIBS="$(moorhen_hist_CORRELATION_LIBS_fast)" \
+	  FEATURE_ODB=$(call results,moorhen_hist)/5_1_grt.odb FEATURE_LAYER_RC=$(moorhen_hist_CORRELATION_LAYER_RC) \
+	  FLOW_DIR=$(ROOT)/flow ESTIMATE_SPEF=$(moorhen_hist_USAGE_FIT)/estimate.spef FEATURES=$(moorhen_hist_USAGE_FIT)/features.tsv \
+	  USAGE_LOW=0.3 USAGE_HIGH=1.0 STUB_HIGH=0.5 \
+	  openroad -no_init -exit $(ROOT)/flow/kit/usage_features.tcl > $(moorhen_hist_USAGE_FIT)/features.log 2>&1
+	$(PYTHON) $(ROOT)/flow/kit/measure_usage_rc.py --features $(moorhen_hist_USAGE_FIT)/features.tsv \
+	  --estimated-spef $(moorhen_hist_USAGE_FIT)/estimate_slow.spef --extracted-spef $(moorhen_hist_CORRELATION)/extracted_slow.spef \
+	  $(USAGE_RC_LIMITS) --out $(moorhen_hist_USAGE_FIT)/usage_rc.txt $(USAGE_RC_WRITE) $(if $(RUN),--source "run $(RUN)")
+
+# Rewrite the committed usage table from the routed top
+update-usage-rc-top: USAGE_RC_WRITE = --table $(moorhen_hist_USAGE_TABLE)
+update-usage-rc-top: measure-usage-rc-top
 
 # Rewrite the committed layer RC table from the routed tile
 .PHONY: update-layer-rc

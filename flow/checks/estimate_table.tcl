@@ -2,9 +2,10 @@
 #
 # Reads the global route database with both corners, sources the layer RC
 # file TABLE and writes the estimate of each corner, as the flow's global
-# route session writes its own (flow/scripts/post_global_route.tcl). The
-# routes are those that the database keeps. Used by rc-table-trial-LEVEL,
-# never by the flow.
+# route session writes its own (flow/scripts/post_global_route.tcl), with
+# the usage table USAGE_TABLE where one is given (flow/scripts/usage_rc.tcl).
+# The routes are those that the database keeps. Used by
+# rc-table-trial-LEVEL, never by the flow.
 
 define_corners slow fast
 foreach lib $::env(TABLE_SLOW_LIBS) {
@@ -15,7 +16,12 @@ foreach lib $::env(TABLE_FAST_LIBS) {
 }
 read_db $::env(TABLE_ODB)
 source $::env(TABLE)
-estimate_parasitics -global_routing -spef_file $::env(TABLE_SPEF)
+if { [info exists ::env(USAGE_TABLE)] && $::env(USAGE_TABLE) != "" } {
+  source $::env(FLOW_DIR)/scripts/usage_rc.tcl
+  usage_rc_estimate $::env(USAGE_TABLE) $::env(TABLE) [file rootname $::env(TABLE_SPEF)] ""
+} else {
+  estimate_parasitics -global_routing -spef_file $::env(TABLE_SPEF)
+}
 foreach corner {slow fast} {
   set path [string map [list .spef _$corner.spef] $::env(TABLE_SPEF)]
   if { ![file exists $path] } {

@@ -16,7 +16,9 @@ wires, the estimate's own lengths and OpenRCX at the nominal rules:
   2. Capacitance per routed um of each layer, fitted over each population of
      nets: nets whose pins all lie in the spine between the tiles, clock nets,
      and the other nets, which reach a tile, a port or a channel. With it, the
-     set-up's estimate over OpenRCX in total for each population.
+     set-up's estimate over OpenRCX in total for each population, and, where
+     --usage names the flow's usage factors (5_1_grt_usage.tsv), the flow's
+     estimate scaled by them (flow/scripts/usage_rc.tcl).
   3. Capacitance per routed um against the global router's track usage around
      each net (mean over Metal2 to Metal4 of the GCells of its pins' box), by
      quartile, over the nets of 50 um and more.
@@ -85,12 +87,30 @@ def held_fit(matrix, caps):
     return numpy.linalg.solve(system, right)[:len(LAYERS)]
 
 
+def read_usage(path):
+    # Each net's factor from the flow's usage file (flow/scripts/usage_rc.tcl)
+    if not os.path.isfile(path):
+        fail(f"no usage factors {path}")
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header[:1] != ["net"] or header[-1:] != ["factor"]:
+            fail(f"unexpected header in {path}")
+        factors = {}
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                fail(f"unread line {number} of {path}")
+            factors[plain(fields[0])] = float(fields[-1])
+    return factors
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     for name in ("--grt-odb", "--final-odb", "--estimate-lengths", "--routed-lengths", "--extracted-spef",
                  "--layer-rc", "--out-dir"):
         parser.add_argument(name, required=True)
     parser.add_argument("--source", default="")
+    parser.add_argument("--usage", default="", help="the flow's usage factors of each net, if it scaled its estimate")
     args = parser.parse_args()
 
     import odb
@@ -168,6 +188,13 @@ def main():
     pins = numpy.array([estimate[name]["pins"] for name in names])
     rout = numpy.array([[routed[name][f"{layer}_wl"] for layer in LAYERS] for name in names])
     cap = numpy.array([caps[name] for name in names])
+    factor = numpy.ones(len(names))
+    if args.usage:
+        factors = read_usage(args.usage)
+        found = numpy.array([name in factors for name in names])
+        if found.sum() < 0.95 * len(names):
+            fail(f"only {int(found.sum())} of {len(names)} nets have a usage factor in {args.usage}")
+        factor = numpy.array([factors.get(name, 1.0) for name in names])
     lines = [f"Estimate against the routed level{' of ' + args.source if args.source else ''}",
              f"database {args.grt_odb}, routed {args.final_odb}",
              f"{len(names)} nets; spine from x = {spine[0]:.2f} to {spine[1]:.2f} um", ""]
@@ -195,8 +222,10 @@ def main():
             fail(f"population {kind} has {int(used.sum())} nets")
         figures = numpy.linalg.lstsq(rout[used], cap[used], rcond=None)[0]
         ratio = (est[mask] @ setup).sum() / cap[mask].sum() - 1.0
+        scaled = (est[mask] @ setup * factor[mask]).sum() / cap[mask].sum() - 1.0
         lines.append(f"{kind:12s} {int(mask.sum()):6d} {cap[mask].sum() / 1e3:11.2f} "
-                     + " ".join(f"{value:7.4f}" for value in figures) + f" {100 * ratio:+12.1f}%")
+                     + " ".join(f"{value:7.4f}" for value in figures) + f" {100 * ratio:+12.1f}%"
+                     + (f"   with usage {100 * scaled:+.1f}%" if args.usage else ""))
     total = (est @ setup).sum() / cap.sum() - 1.0
     lines.append(f"{'all':12s} {len(names):6d} {cap.sum() / 1e3:11.2f} " + " ".join(f"{value:7.4f}" for value in setup)
                  + f" {100 * total:+12.1f}%   (set-up's figures a estimated um)")

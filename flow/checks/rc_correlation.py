@@ -176,6 +176,7 @@ def main():
     parser.add_argument("--extracted-paths", required=True)
     parser.add_argument("--estimated-paths", required=True)
     parser.add_argument("--layer-rc", required=True, help="layer RC file that the estimate used")
+    parser.add_argument("--usage-table", default="", help="usage table that scaled the estimate, if any")
     parser.add_argument("--rules", required=True, help="OpenRCX rules of the extraction")
     parser.add_argument("--flow-config", nargs="*", default=[], help="flow settings that may name another one")
     parser.add_argument("--database", required=True)
@@ -249,7 +250,8 @@ def main():
     lines = [
         f"Parasitics correlation of {os.path.basename(args.database)}, measured at commit {commit()}",
         f"database   {args.database}",
-        f"estimate   estimate_parasitics -global_routing, layer RC {args.layer_rc}",
+        f"estimate   estimate_parasitics -global_routing, layer RC {args.layer_rc}"
+        + (f", scaled by the usage table {args.usage_table}" if args.usage_table else ""),
         f"extraction extract_parasitics (OpenRCX), rules {args.rules}",
         "",
         f"{'figure':<44}{'estimate':>12}{'OpenRCX':>12}{'error':>10}{'limit':>8}  result",

@@ -15,12 +15,13 @@ ci-function:
 	signoff run signoff/moorhen_hist.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/moorhen_hist
 	signoff run signoff/hist_tile.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/hist_tile
 
-# Model, unit tests, proofs, the four-state reset check and the fingerprint
-# comparison on a changed release table
+# Model, unit tests (the flow's usage-aware estimate among them), proofs, the
+# four-state reset check and the fingerprint comparison on a changed release table
 ci-tests:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) tests/unit/tile/run_tests.py --out $(CI_OUT)/unit_tile
 	OUT=$(CI_OUT)/unit_top bash tests/unit/top/run.sh
+	OUT=$(CI_OUT)/unit_flow openroad -no_init -exit tests/unit/flow/usage_rc_test.tcl
 	$(PYTHON) tests/formal/run_proofs.py --only read_sum --out $(CI_OUT)/formal
 	$(PYTHON) tests/formal/run_proofs.py --only bank_update --task cover --task induction --out $(CI_OUT)/formal
 	$(PYTHON) tests/formal/run_proofs.py --broken --out $(CI_OUT)/formal-broken

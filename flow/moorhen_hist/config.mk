@@ -83,6 +83,18 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/channel_tracks_release.tcl
 # Each value is at least the set-up's, which the set-up checks.
 export LAYER_PARASITICS_FILE = $(BUILD_DIR)/kit/layer_rc_moorhen_hist.tcl
 
+# Usage-aware estimate at the end of global routing (flow/scripts/usage_rc.tcl).
+# One capacitance per layer left the packet decoder's commit paths 7 to 11%
+# short of OpenRCX, since their wires cross the spine where the global
+# router's usage is highest, and OpenRCX reads 0.75 of the estimate where
+# usage is under 0.6 and 1.11 to 1.14 where it is over 0.88 (runs R29, R34
+# and R36).
+# Each net's estimate is scaled by its GCells' usage, its share in the
+# channels and its pin stubs, with coefficients fitted on R36
+# (make update-usage-rc-top). The repair at the stage's end and the checks
+# take the scaled estimate.
+export USAGE_RC_TABLE = $(TOP_DIR)/usage_rc.tsv
+
 # Setup margin at global routing, a tightening of the set-up's 0.20 ns for
 # the top alone. The packet decoder's commit paths lose up to 0.727 ns from
 # the global route estimate to the extraction, where their one-fanout nets
