@@ -311,6 +311,42 @@ repair at the end of the stage (R28) left the incremental global route after it
 unfinished after six minutes, so it is not in the flow. The records are in
 runs/r25_channel_tracks.rst.
 
+The usage-aware estimate
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A table per layer gives every net its layer's mean, but OpenRCX reads a net's
+capacitance from its neighbours. On the top's routed layouts of R29, R34 and R36,
+OpenRCX reads 0.75 of the estimate on nets whose GCells the global router filled to
+under 0.6 of their capacity, and 1.11 to 1.14 of it over 0.88. The packet decoder's
+commit paths cross the spine's most crowded GCells, and their worst landed between
+-7.3% and -10.9% on the layouts seen (runs/r40_rc_classes.rst).
+
+The top's global route stage therefore scales each net's estimated capacitance by
+
+    a * outside + b * usage + d * channel + c * stub
+
+over the GCells that the net's guides cover on Metal2 to Metal5: the share outside the
+channels between the tiles, the global router's mean usage over capacity there (each
+GCell within 0.3 to 1.0) times that share, the share in the channels, and the share of
+the net's estimated length that half a GCell for each pin makes (up to 0.5), which is
+the estimate's Metal2 stub (``flow/scripts/usage_rc.tcl``). The coefficients are fitted
+by least squares to OpenRCX over the estimate, weighted by the estimate's capacitance,
+on a routed top (``make measure-usage-rc-top``, ``flow/kit/measure_usage_rc.py``), and
+committed in ``flow/moorhen_hist/usage_rc.tsv`` (``make update-usage-rc-top RUN=Rnn``).
+The committed table was fitted on R36: outside 0.3345, usage 0.9896, channel 1.0023,
+stub -0.8636. Fitted on R34 and R29 the coefficients come within 0.016 of these, and
+R36's table leaves every usage bin of R34 and R29 within 1.1% of OpenRCX, from 0.75 to
+1.14 before (runs/r44_usage_rc.rst). Resistance is left as the estimate gives it.
+
+The stage's last repair and every later reading of the estimate take the scaled
+parasitics (doc/flow.rst, Technology set-up). Judged on R29's, R34's and R36's own global routes,
+the commit class's worst moves from -9.36%, -9.98% and -7.34% to -6.78%, -6.17% and
+-5.88%; trial R44, which rebuilt Release 1.2.1's top from its clock tree with the
+table, read -6.20% and no path over 10%. The scan input paths barely move (-10.52% on
+R34, -9.02% on R36, -8.79% on R44): their one to three long Metal2 and Metal4 nets up
+the spine read more than their GCells' usage says, and the table does not fix them.
+The tile names no usage table.
+
 Running the checks
 ------------------
 

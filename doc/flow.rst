@@ -262,6 +262,19 @@ a net that OpenROAD's check passed), then writes the estimate of each corner (``
 ``5_1_grt_fast.spef``) and each net's estimated length by layer
 (``5_1_grt_lengths.tsv``), which the correlation and margin checks read.
 
+A level whose settings name a usage table (``USAGE_RC_TABLE``; the top's is
+``flow/moorhen_hist/usage_rc.tsv``) takes the usage-aware estimate of
+``flow/scripts/usage_rc.tcl`` for that repair and for the files that the stage writes.
+It writes the estimate of each corner, scales each net's capacitances by a linear
+function of the global router's usage in the net's GCells, the net's share in the
+channels between the tiles and its share of pin stubs, and reads the scaled files back
+into the session, so that the repair, the stage's last timing and the checks all see
+the same parasitics. The repair keeps them on every net it doesn't touch and estimates
+again the few that it changes. The stage also writes ``5_1_grt_usage.tsv``, each net's
+features and factor, and ``5_1_grt_repair_CORNER.spef``, the estimate that the repair
+started from. The tile names no table and takes ``estimate_parasitics`` as it stands
+(doc/correlation.rst, The usage-aware estimate).
+
 Timing ECO
 ----------
 
@@ -509,9 +522,14 @@ are being reworked.
        detours at the straps
      - ``make rc-classes-top`` (in ``own-checks``)
      - ``classes/rc_classes.txt``
-   * - Another layer RC file judged on the level's own global route
-     - ``make rc-table-trial-top RC_TABLE=FILE`` (or ``-tile``)
+   * - Another layer RC file judged on the level's own global route, with a usage
+       table if one is given
+     - ``make rc-table-trial-top RC_TABLE=FILE [USAGE_TABLE=FILE]`` (or ``-tile``)
      - ``build/correlation/LEVEL_table_trial/``
+   * - The top's usage table fitted on its routed layout; the committed table
+       rewritten from it
+     - ``make measure-usage-rc-top``; ``make update-usage-rc-top RUN=Rnn``
+     - ``build/correlation/moorhen_hist_usage/usage_rc.txt``
    * - Failing on a bad input
      - ``make check-rc-correlation-tile-broken check-margins-broken``
      - ``build/correlation/hist_tile_broken/``, ``build/correlation/margins_broken/``
@@ -529,8 +547,11 @@ wires are crowded: on R36's top, 0.170 fF/um on nets whose GCells the global rou
 filled to 0.32 to 0.66, and 0.205 fF/um at 0.87 to 0.98. The spine's nets read
 0.202 and 0.195 fF/um on Metal3 and Metal4, and the nets that reach a tile through a
 channel, beside its free tracks, 0.180. One figure per layer sits between them, so the
-timing paths in the spine come out a few percent short, and their worst lands near the
-10% limit (runs/r40_rc_classes.rst).
+timing paths in the spine came out a few percent short, and their worst landed near the
+10% limit (runs/r40_rc_classes.rst). The top's usage table now scales each net by its
+GCells' usage (runs/r44_usage_rc.rst). Fit it again (``make update-usage-rc-top``) when
+the top's floorplan, its layer table or the channel tracks change, and judge it on a
+layout that was routed with it.
 
 Run time
 --------

@@ -99,3 +99,5 @@ r42,2026-12-26,a6deadb,hist_tile,signoff --release,0.057,0,0.053,0,0,329012,r42_
 r42,2026-12-26,a6deadb,moorhen_hist,signoff --release,0.515,0,0.053,0,0,218336,r42_release.rst
 r43,2026-12-26,38191ff,hist_tile,fingerprints,,,,,,,r43_rebuild.rst
 r43,2026-12-26,38191ff,moorhen_hist,fingerprints,,,,,,,r43_rebuild.rst
+r44,2026-12-26,3e284d6,moorhen_hist,global route (trial; usage-aware estimate),0.72,,0.06,0,,,r44_usage_rc.rst
+r44,2026-12-26,3e284d6,moorhen_hist,eco (trial),0.570,0,0.062,,0,,r44_usage_rc.rst
