@@ -184,7 +184,14 @@ They part on the top, below.
 The slow corner is timed with 1.12 times and the fast corner with 0.88 times these
 capacitances, the ratios of sign-off's extraction at those corners to nominal.
 Metal1, the top metals and the ``set_wire_rc`` values of the placement estimate stay
-as the kit gives them.
+as the kit gives them. The resistance is not scaled, although sign-off's extraction
+and the correlation check scale it by the same ratios (maximum and minimum RC), so the
+estimate's wire delay at slow is about 11% short of sign-off's, and at fast about 14%
+long. Estimated again from R36's stored global routes with the resistance scaled too,
+the mean path error moved from -2.41% to -2.33% on the tile and from -3.50% to -3.26%
+on the top (with the usage table), and the worst paths by under 0.7 points
+(runs/r44_usage_rc.rst). It is left as it is: the change rewrites the set-up, and so
+every layout of both levels, for a fraction of a point.
 
 The table is committed rather than derived at build time, because a fit needs a routed
 tile and the routed tile needs the set-up. Measure again (``make
@@ -397,41 +404,47 @@ the final slack less the global route slack.
 Results
 -------
 
-Run R36 built both levels from a clean checkout with this set-up (``make -k signoff``
-at 8 threads, commit 9bdc865, runs/r36_clean_signoff.rst): both tables fitted to the
+Run R45 built both levels from a clean checkout with this set-up (``make -k signoff``
+at 8 threads, commit 3e284d6, runs/r45_clean_signoff.rst): both tables fitted to the
 estimate's lengths, the free channel tracks, the top's transition limit, the fence
 rule, the tile-edge diodes fixed at the tile's pins, the root gates' enable registers
-and inverters fixed beside their gates, and the output drivers fixed in their pins'
-rows (runs/r31_trials.rst). The checks judge the flow's own routing, before the
-timing ECO.
+and inverters fixed beside their gates, the output drivers fixed in their pins' rows
+(runs/r31_trials.rst), and the top's usage-aware estimate (runs/r44_usage_rc.rst). The
+tile's layout and figures are R36's. The checks judge the flow's own routing, before
+the timing ECO.
 
 .. list-table:: Parasitics correlation at slow
    :header-rows: 1
 
    * - Figure
-     - Tile, R36
-     - Top, R36
-     - Top, R34
+     - Tile, R45 (as R36)
+     - Top, R45
+     - Top, R36 (layer table alone)
      - Target (tile)
    * - Total net capacitance, estimate against OpenRCX
      - 178.14 against 178.24 pF, -0.06%
+     - 166.09 against 165.80 pF, +0.18%
      - 164.25 against 166.10 pF, -1.11%
-     - 167.19 against 169.93 pF, -1.61%
      - 5%
    * - Data path delay, worst of 200 paths
      - -9.72% (``pix_rst_n`` to a configuration word's clock gate)
+     - -8.79% (``scan_in[3]`` to ``u_tile1/scan_in[1]``), no path over 10%
      - -9.17% (``scan_in[0]`` to ``u_tile0/scan_in[0]``), no path over 10%
-     - -14.35% (a root gate's enable), 3 paths over 10%
      - 10%
+   * - Packet decoder's commit paths, worst
+     -
+     - -6.20% (89 paths, mean -3.00%)
+     - -7.34%
+     -
    * - Data path delay, mean and mean of magnitudes
      - -2.41%, 2.57%
+     - -3.01%, 3.30%
      - -2.38%, 2.73%
-     - -2.27%, 2.98%
      -
 
 Both results of the flow bring-up are met on the routed tile; its worst path, a
 reset input's path to a configuration clock gate, came to -9.72%. The top is measured
-the same way, and in R36 it meets the same limits: no path over 10%, and -1.11% in
+the same way, and in R45 it meets the same limits: no path over 10%, and +0.18% in
 total. R34's two root gates' enable paths (-14.35% and -14.08%) are gone, since the
 inverter between each enable register and its gate is now fixed beside the gate
 (commit 5ccbd35); the tile-edge diodes had pushed it 90 and 96 um away.
@@ -444,12 +457,12 @@ extracted. A long Metal2 run gets the set-up's Metal2 figure (0.146 fF/um), whic
 fitted over every net and so lowered by the pin stubs that make up a third of the
 estimate's Metal2, and the spine's upright buses give a net there more coupling than
 the mean (runs/r37_antenna_rule.rst). These paths have landed between -11.7% and
-+18.9% in runs R31 to R36. R36 repeats R35's layout and passes, but a per-layer table
-can't carry that spread, so the next top may miss by one such path.
++18.9% in runs R31 to R36, and the usage-aware estimate barely moves them (-10.52% on
+R34's routes, -8.79% on R45), so the next top may miss by one such path.
 
 The table of each check also breaks the nets of 10 fF and more down by routed length:
 
-.. list-table:: Per-net capacitance, estimate over OpenRCX, run R36
+.. list-table:: Per-net capacitance, estimate over OpenRCX, run R45 (the tile's as R36)
    :header-rows: 1
 
    * - Routed length (um)
@@ -459,34 +472,35 @@ The table of each check also breaks the nets of 10 fF and more down by routed le
      - Top: coupling share
    * - under 100
      - 1,340, 0.733, 0.903
-     - 1,647, 0.782, 0.969
-     - 0.866
+     - 1,682, 0.810, 0.967
+     - 0.864
      - 0.47
    * - 100 to 200
      - 3,153, 0.784, 0.959
-     - 946, 0.787, 0.919
+     - 943, 0.855, 0.965
      - 0.939
-     - 0.47
+     - 0.46
    * - 200 to 300
      - 684, 0.810, 0.950
-     - 613, 0.786, 0.924
-     - 0.980
+     - 607, 0.874, 0.971
+     - 0.978
      - 0.50
    * - 300 to 500
      - 56, 0.826, 0.946
-     - 625, 0.815, 0.935
+     - 625, 0.893, 0.986
      - 0.988
      - 0.51
    * - 500 and more
      - 10, 0.784, 0.946
-     - 107, 0.857, 0.979
-     - 0.992
+     - 106, 0.906, 1.007
+     - 0.990
      - 0.48
 
-The nets of both levels still spread by about 15 to 20% between the 10th percentile
-and the median. About half of OpenRCX's capacitance is coupling to neighbours, and a
-per-layer table gives every net its layer's mean, so a path made of a few nets from
-either tail reads off by more than its nets' mean. The tile's 200 worst paths are
+The tile's nets still spread by about 15 to 20% between the 10th percentile and the
+median, the top's, with the usage scaling, by 10 to 16% (R36: 15 to 20%). About half of
+OpenRCX's capacitance is coupling to neighbours, and a table per layer gives every net
+its layer's mean, so a path made of a few nets from either tail reads off by more than
+its nets' mean. The tile's 200 worst paths are
 SRAM reads, bank updates and reset paths, whose delay is mostly the macro's and the
 cells'. The top's worst paths are long wires and deep logic, and its short scan input
 paths, where one net decides the error.
@@ -507,22 +521,24 @@ GCell sets, so it can take none of this, and the commit class's worst of some 88
 lands between -7.3% and -10.9% on the layouts seen. Five other layer tables were judged
 on the three layouts; none moved the class far enough without breaking the 5% limit on
 the total or being picked by its result on the judged paths, and the table is unchanged.
+The usage-aware estimate (above) takes the crowding instead, and the commit class's
+worst came to -6.20% on R45.
 
 .. list-table:: Margins, endpoints that met the margin after global routing and fail at the end
    :header-rows: 1
 
    * - Check and mode
-     - Tile, R36
-     - Top, R36
+     - Tile, R45 (as R36)
+     - Top, R45
    * - Setup at slow, func (margin 0.20 ns)
      - 0 of 5,164 (worst move -0.561 ns, worst final +0.052 ns)
-     - 0 of 4,725 (worst move -0.346 ns, worst final +0.511 ns)
+     - 0 of 4,725 (worst move -0.383 ns, worst final +0.570 ns)
    * - Setup at slow, shift
      - 0 of 5,164
      - 0 of 4,727
    * - Hold at fast, func (margin 0.06 ns)
      - 0 of 5,164 (worst move -0.076 ns, worst final +0.042 ns)
-     - 0 of 4,712 (worst move -0.053 ns, worst final +0.067 ns)
+     - 0 of 4,712 (worst move -0.041 ns, worst final +0.062 ns)
    * - Hold at fast, shift
      - 0 of 5,164
      - 0 of 4,410
@@ -534,7 +550,7 @@ lost 0.5 to 0.73 ns from the global route estimate to the extracted layout, and
 with two fanout trees), and their cells sit on both sides of a strap row of the spine
 where upright tracks are scarce, so detailed routing detours them. The top repairs
 setup to 0.75 ns at global routing (a tightening for the top alone, trial run R20),
-and in R36 the worst move, at ``config_active``, went from +0.968 to +0.621 ns. The
+and in R45 the worst move, at ``config_active``, went from +0.953 to +0.570 ns. The
 margin check still judges the set-up's 0.20 ns. The timing ECO found no timing to
 repair on either level.
 

@@ -244,3 +244,43 @@ and Metal2 runs of those nets read more than their GCells' usage says, and one s
 net decides a path this short. The class landed at -8.79% (R44), -9.02% (R36) and
 -10.52% (R34) with the scaling, so a layout like R34's would still miss by one scan
 path.
+
+Resistance at the corners
+-------------------------
+
+Reading the scan path's stages on R44 (its four nets' loads, 0.085, 0.076, 0.093 and
+0.115 pF estimated against 0.092, 0.079, 0.102 and 0.100 pF extracted, sum within
+0.3%), a third of its 0.077 ns difference is wire delay at the input pins (0.014,
+0.012 and 0.021 ns estimated against 0.020, 0.022 and 0.026 ns). The set-up scales the
+estimate's capacitance by 1.12 at slow and 0.88 at fast but not its resistance, while
+sign-off and the correlation check scale both. R36's stored global routes were
+estimated again with the resistance of every layer and via scaled too (a copy of each
+level's layer RC file, not committed) and judged as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, estimate
+     - Total
+     - Mean, spread
+     - Worst path
+   * - Tile, the set-up's
+     - -0.06%
+     - -2.41%, 1.93
+     - -9.72%
+   * - Tile, resistance scaled
+     - -0.06%
+     - -2.33%, 1.95
+     - -9.66%
+   * - Top, with usage
+     - -0.01%
+     - -3.50%, 2.48
+     - -9.02%
+   * - Top, with usage and resistance scaled
+     - -0.01%
+     - -3.26%, 2.56
+     - -8.51% (scan class -8.37%)
+
+The resistance moves the mean by 0.1 to 0.25 points, so it is not what leaves the paths
+about 2.4 to 3.5% short on average. The change was not made, since it rewrites the
+set-up and every layout of both levels.

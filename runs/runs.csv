@@ -101,3 +101,9 @@ r43,2026-12-26,38191ff,hist_tile,fingerprints,,,,,,,r43_rebuild.rst
 r43,2026-12-26,38191ff,moorhen_hist,fingerprints,,,,,,,r43_rebuild.rst
 r44,2026-12-26,3e284d6,moorhen_hist,global route (trial; usage-aware estimate),0.72,,0.06,0,,,r44_usage_rc.rst
 r44,2026-12-26,3e284d6,moorhen_hist,eco (trial),0.570,0,0.062,,0,,r44_usage_rc.rst
+r45,2026-12-26,3e284d6,hist_tile,signoff,0.057,0,0.053,0,0,329012,r45_clean_signoff.rst
+r45,2026-12-26,3e284d6,moorhen_hist,signoff,0.574,0,0.050,0,0,218352,r45_clean_signoff.rst
+r45,2026-12-26,3e284d6,hist_tile,margins (own),0.052,0,0.042,,,,r45_clean_signoff.rst
+r45,2026-12-26,3e284d6,moorhen_hist,margins (own),0.570,0,0.062,,,,r45_clean_signoff.rst
+r46,2026-12-26,3e284d6,hist_tile,signoff --release,0.057,0,0.053,0,0,329012,r46_release.rst
+r46,2026-12-26,3e284d6,moorhen_hist,signoff --release,0.574,0,0.050,0,0,218352,r46_release.rst

@@ -25,16 +25,16 @@ moorhen_hist,bench_idle_to_ns,260084
 moorhen_hist,bench_load_from_ns,3593.4
 moorhen_hist,bench_load_to_ns,467831
 moorhen_hist,bench_mpixel_per_s,275.028
-moorhen_hist,cell_area_um2,218336
+moorhen_hist,cell_area_um2,218352
 moorhen_hist,core_area_um2,4.49655e+06
 moorhen_hist,die_area_um2,4.69558e+06
 moorhen_hist,excepted_endpoints,842
 moorhen_hist,exceptions,44
-moorhen_hist,hold_slack_ns,0.053364
+moorhen_hist,hold_slack_ns,0.050091
 moorhen_hist,max_delays_ns,47.272
 moorhen_hist,period_ns,7.272
-moorhen_hist,power_mw,81.3268
-moorhen_hist,setup_slack_ns,0.515356
+moorhen_hist,power_mw,81.3283
+moorhen_hist,setup_slack_ns,0.573659
 moorhen_hist,synth_cells,4144
 moorhen_hist,timed_endpoints,9452
-moorhen_hist,wire_length_um,788368
+moorhen_hist,wire_length_um,788036

@@ -10,39 +10,41 @@ two frame sets. The top (`moorhen_hist`) holds the input pipeline, the configura
 packet decoder, the broadcast to the tiles, the root clock gates and the read channel.
 It is implemented on IHP SG13G2 with OpenROAD-flow-scripts.
 
-![Routed top, moorhen_hist, with its four tiles as black boxes (run R36, commit 9bdc865; R40 and R41 rebuilt it equal)](doc/pictures/moorhen_hist_routed.png)
+![Routed top, moorhen_hist, with its four tiles as black boxes (run R45, commit 3e284d6)](doc/pictures/moorhen_hist_routed.png)
 
-**Release 1.2.1: both levels are signed off from a clean checkout on this machine, a
-rebuild matches the release's stage fingerprints, and every own check passes here; one
-own result is open for a rebuild on another machine.** On this machine (Intel Xeon at
-2.60 GHz, 15 cores), run R41 built both levels from a fresh clone of commit a6deadb
-with `make -k signoff check-fingerprints` and ran the sign-off command (`signoff`,
-version 1.6d) on each: SIGNOFF PASS on `hist_tile` (29 passed) and on `moorhen_hist`
-(30 passed) at the first run, `record` included, every own check and its bad input
-passing, and every stage of both levels equal to Release 1.2's fingerprints, with exit
-0 in 114 min. Run R42 applied the release bars to R41's layouts. Run R40, a fresh clone
-of Release 1.2's commit 02489e5, gave the same databases at every stage too
-(runs/r40_rebuild.rst). A rebuild of Release 1.2 on another machine of the same kind
-gave the tile exactly but a different top, which signs off and on which the top's RC
-correlation, an own check that the specification asks of the tile only, finds one
-packet decoder path at -10.89% against the 10% limit. That miss stands in
-[signoff/pending](signoff/pending): its cause, read from the routed wires, is the
-crowding in the spine, which the estimate's one figure per layer can't take
-(runs/r40_rc_classes.rst). `make check-fingerprints` compares any rebuild with the
-release and names the first stage that differs. Weaknesses that remain are listed
-under Status.
+**Release 1.2.2: both levels are signed off from a clean checkout on this machine with
+an estimate that takes the global router's usage, and every own check passes here; the
+top's RC correlation is not shown to hold on every rebuild.** On this machine (Intel
+Xeon at 2.60 GHz, 15 cores), run R45 built both levels from a fresh clone of commit
+3e284d6 with `make -k signoff` and ran the sign-off command (`signoff`, version 1.6d) on
+each: SIGNOFF PASS on `hist_tile` (29 passed) and on `moorhen_hist` (30 passed) at the
+first run, `record` included, with every own check and its bad input passing. Run R46
+applied the release bars to R45's layouts, and run R47 rebuilt them from a fresh clone
+and matched R45's stage fingerprints (Release 1.2.2 below). Against Release 1.2.1 the
+tile is unchanged, and the top's global route stage scales each net's estimate by the
+global router's usage in its GCells, its share in the channels and its pin stubs, with
+coefficients fitted on R36 and judged on R29 and R34 (runs/r44_usage_rc.rst). That
+answers the cause of the miss that a rebuild of Release 1.2 on another machine found,
+a packet decoder commit path at -10.89% against the 10% limit: the commit paths cross
+the spine's most crowded wiring, where OpenRCX reads up to 1.14 times the estimate
+(runs/r40_rc_classes.rst). Their worst is now -6.20% on R45, and -5.9 to -6.8% on R29's,
+R34's and R36's global routes estimated again. The top's scan input paths are not fixed
+by it (-8.79% on R45, -10.52% on R34's routes), so the row in
+[signoff/pending](signoff/pending) stays. `make check-fingerprints` compares any rebuild
+with the release and names the first stage that differs. Weaknesses that remain are
+listed under Status.
 
 ## Targets and measured results
 
-Every figure comes from run R36 on commit 9bdc865, which runs R40 and R41 rebuilt
-equal in every figure, unless the last column names
-another run. Run records are in [runs/](runs/). "Sign-off" is the whole `signoff run
-signoff/LEVEL.toml` of R36.
+Every figure comes from run R45 on commit 3e284d6 unless the last column names another
+run. The tile's figures equal Release 1.2's (R36) in every digit, since its layout did
+not change. Run records are in [runs/](runs/). "Sign-off" is the whole `signoff run
+signoff/LEVEL.toml` of R45.
 
 | Target (block implementation specification) | Required | Measured | Source |
 |---|---|---|---|
-| Pixel clock 137.5 MHz, setup at slow 1.08 V 125 C with OCV, 0.2 ns uncertainty | slack >= 0 | tile +0.057 ns; top +0.515 ns | sign-off of each level |
-| Hold at fast, 50 ps uncertainty | slack >= 0 | tile +0.053 ns; top +0.053 ns | sign-off of each level |
+| Pixel clock 137.5 MHz, setup at slow 1.08 V 125 C with OCV, 0.2 ns uncertainty | slack >= 0 | tile +0.057 ns; top +0.574 ns | sign-off of each level |
+| Hold at fast, 50 ps uncertainty | slack >= 0 | tile +0.053 ns; top +0.050 ns | sign-off of each level |
 | Microcontroller clock 50 MHz asynchronous, 0.6 ns setup and 50 ps hold uncertainty | slack >= 0 | met: every setup, hold and recovery item of the top passes | top sign-off |
 | Scan shift 25 MHz | slack >= 0 | met in shift mode at both levels; flat shift setup +5.13 ns at slow, hold +0.052 ns at fast | sign-off; `make check-flat-timing` |
 | Full scan, every chain shifts | all chains | tile chains of 1,035 and 1,036 flops, top chains of 918, 919 and 62, all flushed at 40 ns | `make check-scan-tile check-scan-top` |
@@ -52,11 +54,11 @@ signoff/LEVEL.toml` of R36.
 | Outline, 2:1, fixed at RTL freeze | top 3,067.20 x 1,530.90 um, tile 1,425.60 x 669.06 um | as stated: 4,695,576.5 and 953,811.9 um2 against the locked goals of 4,695,577 and 953,812 um2 | sign-off `goals` |
 | Idle standard-cell power (clock running, no valid pixels) | <= 15% of full load | 6.92% (5.87 of 84.75 mW, typical corner, gate-level activity of the final netlists) | `flow/checks/idle_power.py` |
 | Flops behind clock gates | >= 90% | 97.2% (9,948 of 10,235) | `flow/checks/clock_gating.py` |
-| Static IR drop per rail (split 2.0% tile, 1.0% top) | <= 3% | VDD 0.087% (tile 0.026%, top 0.061%), VSS 0.073% | `flow/checks/ir_share.py` on both sign-off reports |
+| Static IR drop per rail (split 2.0% tile, 1.0% top) | <= 3% | VDD 0.087% (tile 0.026%, top 0.060%), VSS 0.073% | `flow/checks/ir_share.py` on both sign-off reports |
 | Throughput, two pixels per clock without stalls | >= 275 Mpixel/s | 275.03 Mpixel/s | bench, sign-off |
-| RC used before extraction against OpenRCX, routed tile | 5% total capacitance, 10% delay on each of the 200 worst paths | -0.06% capacitance, worst path -9.72%; the top, reported: -1.11%, worst path -9.17% | `make check-rc-correlation-tile check-rc-correlation-top`, [doc/correlation.rst](doc/correlation.rst) |
+| RC used before extraction against OpenRCX, routed tile | 5% total capacitance, 10% delay on each of the 200 worst paths | -0.06% capacitance, worst path -9.72%; the top, reported: +0.18%, worst path -8.79% | `make check-rc-correlation-tile check-rc-correlation-top`, [doc/correlation.rst](doc/correlation.rst) |
 | No endpoint that meets its margin after global routing fails after routing and extraction | met | met on both levels, in func and shift, setup at slow and hold at fast | `make check-margins` |
-| Technology set-up generated from the installed kit at build time, only removing or tightening | generated | generated by `make kit` (flow/kit/make_setup.py). Its don't-use list, cell lists and margins only remove or tighten. Its layer RC replaces the kit's with values measured against OpenRCX, which is neither ([doc/flow.rst](doc/flow.rst)) | R36 |
+| Technology set-up generated from the installed kit at build time, only removing or tightening | generated | generated by `make kit` (flow/kit/make_setup.py). Its don't-use list, cell lists and margins only remove or tighten. Its layer RC replaces the kit's with values measured against OpenRCX, which is neither ([doc/flow.rst](doc/flow.rst)) | R45 |
 | Flat timing across the hierarchy | slack >= 0 | setup +0.052 ns at slow, hold +0.052 ns at fast | `make check-flat-timing` |
 | Planned size | tile about 16,000, top about 4,100 cells (the specification corrected the top's first estimate of 9,000 to its synthesized size) | tile 15,519, top 4,144 cells (synthesis) | sign-off `size` |
 
@@ -81,7 +83,7 @@ Closed:
 - Proofs: the read sum by k-induction, and the bank update's counts unbounded by
   k-induction (smtbmc with yices) with strengthening assertions, which four broken
   forwarding copies fail (`make proofs proofs-broken`).
-- Both levels through GDS from a clean checkout (R36), DRC and LVS clean, with no router
+- Both levels through GDS from a clean checkout (R45), DRC and LVS clean, with no router
   violation, through one technology set-up: the same generated margins and a layer RC
   measured against OpenRCX, each layer's capacitance fitted to the nets' OpenRCX
   capacitance over their estimated lengths with the total held. The top adds its own
@@ -93,10 +95,15 @@ Closed:
   spine's edge than a channel stay out of the channel fence, each root clock gate's
   enable register and inverter are fixed beside the gate, each output port's driver is
   fixed in its pin's row at the core's edge, and antennas are repaired again at the end
-  of global routing with a 20% ratio margin (runs/r31_trials.rst, R36).
+  of global routing with a 20% ratio margin (runs/r31_trials.rst, R36). The top's
+  global route stage ends with an estimate that scales each net by the global router's
+  usage in its GCells, its share in the channels and its pin stubs
+  (flow/scripts/usage_rc.tcl, coefficients fitted on R36 in
+  flow/moorhen_hist/usage_rc.tsv, runs/r44_usage_rc.rst); its last repair and the checks
+  take that estimate.
 - The timing ECO stage is on for both levels and routes again only the nets of changed
-  or moved cells (runs/r16_eco_incremental.rst). In R36 both levels met timing at the
-  ECO's first check (tile +0.052 ns, top +0.511 ns). The tile passed through unchanged.
+  or moved cells (runs/r16_eco_incremental.rst). In R45 both levels met timing at the
+  ECO's first check (tile +0.052 ns, top +0.570 ns). The tile passed through unchanged.
   The top's ECO ran one round for the set-up's antenna rule, which traces each gate's
   joins to diffusion layer by layer on the routed wires, as the strict deck does: it put
   diodes on 2 gates and routed 2 of 9,041 nets again (runs/r37_antenna_rule.rst).
@@ -105,7 +112,7 @@ Closed:
   is fixed at a free site of its pin's row at the tile edge, 5.6 um from the pin by
   median (R29: 35 um, and two nets over the strict deck's limit). The stricter form of
   the kit's antenna deck, which counts only the diodes that a net reaches, passes on
-  R36's top GDS with the tiles in it (`make check-antenna-strict`). It found one gate at
+  R45's top GDS with the tiles in it (`make check-antenna-strict`). It found one gate at
   200.4 on R34's, which OpenROAD's check had passed at 199.47.
 - Hand-off views of both levels from `make handoff`: GDS, LEF, Liberty at slow, typical
   and fast, netlists, SPEF per corner and SDC per mode ([doc/integration.rst](doc/integration.rst)).
@@ -117,40 +124,42 @@ Closed:
   0.30 pF is extrapolated and not checked. The top's LEF matches its GDS pins (`make check-handoff-lef`).
 - Own checks of utilization, clock gating, idle power, TopMetal2 spacing, IR share, scan
   flush, flat timing, RC correlation, margins, antennas and the hand-off views, each
-  run on its bad input by `make own-checks-broken`. In R36 every own check passed and
-  every bad input failed as it must (runs/r36_clean_signoff.rst).
+  run on its bad input by `make own-checks-broken`. In R45 every own check passed and
+  every bad input failed as it must (runs/r45_clean_signoff.rst).
 - The top's RC correlation, which the specification asks of the tile only, is reported
-  by the same check and meets the tile's limits in R36: -1.11% in total capacitance, and
-  no path of the 200 worst over 10% (worst -9.17%). R34's two root gates' enable paths
-  are gone (commit 5ccbd35).
+  by the same check and meets the tile's limits in R45: +0.18% in total capacitance, and
+  no path of the 200 worst over 10% (worst -8.79%, a scan input; the packet decoder's
+  commit paths -6.20% at worst, against -7.34% in R36).
 
-Open: [signoff/pending](signoff/pending) holds one row, the top's RC correlation on
-the other machine's rebuild (one path at -10.89%), with its cause and attempts. On this
-machine the top rebuilds exactly and passes (R36, R40, R41, R43). Weaknesses found by
-the runs and left as they are:
+Open: [signoff/pending](signoff/pending) holds one row, the top's RC correlation, which
+is not shown to hold on every rebuild: the other machine's rebuild of Release 1.2 read
+one commit path at -10.89%, and with the usage-aware estimate R34's stored routes still
+read one scan input path at -10.52%. On this machine the top rebuilds exactly (R36, R40,
+R41, R43 for Release 1.2's layouts; R45 and R47 for Release 1.2.2's). Weaknesses found
+by the runs and left as they are:
 
 - Where the other machine's top first parted from R36's, and why, is not shown: no
   database or early stage figure of that rebuild is at hand, and here global placement
   gives the same result at any thread count, on any cores and with the C library's CPU
   paths off (runs/r40_rebuild.rst). `make check-fingerprints` on that machine would
   name the stage.
-- The packet decoder's commit paths lose 2.6 to 3.0% on average from the estimate to
-  OpenRCX, with a spread of about 3%, because they run in the spine's most crowded
-  wiring; their worst landed between -7.34% and -10.89% on the layouts seen
-  (runs/r40_rc_classes.rst).
-
-- The top's scan input paths are the closest to the correlation limit (-9.17% in
-  R36). They are short (0.47 to 0.90 ns) and carry one to three long nets each through
-  the spine to a tile's scan pin, where a long Metal2 run gets the set-up's Metal2
-  figure, lowered by the estimate's pin stubs, and the spine's buses add coupling. They
-  have landed between -11.7% and +18.9% in runs R31 to R36, so a top with a different
-  layout may miss by one of them ([doc/correlation.rst](doc/correlation.rst), Results).
-  The architecture puts every scan pin on the south edge, so the north tiles' scan
-  inputs keep their 960 um of spine.
+- The top's scan input paths are the closest to the correlation limit (-8.79% in R45).
+  They are short (0.5 to 0.9 ns) and carry one to three long Metal2 and Metal4 nets
+  each up the spine to a tile's scan pin. Those nets read more than their GCells' usage
+  says, and a third of the path's error is wire delay at the input pins, so the usage
+  scaling barely moves the class: -10.52% on R34's routes, -9.02% on R36's
+  (runs/r44_usage_rc.rst). A top with a different layout may miss by one of them. The
+  architecture puts every scan pin on the south edge, so the north tiles' scan inputs
+  keep their 960 um of spine.
+- The top's paths still read about 3% short on average (mean -3.01% in R45; the tile
+  -2.41%). The set-up scales the estimate's capacitance at the corners but not its
+  resistance, which sign-off scales too; with the resistance scaled as well, R36's
+  stored routes moved by 0.1 to 0.25 points only, so that is not the cause, and the
+  cause is not shown. The set-up was left as it is (doc/correlation.rst).
 - The tile's worst correlated path is at -9.72%, and its setup slack at sign-off is
   +0.057 ns.
-- On the top, the route stage's own antenna repair took four rounds of the five that
-  the flow allows (10 diodes, then one in each round).
+- On the top, the route stage's own antenna repair took two rounds in R45 (15 diodes,
+  then one), and four of the five that the flow allows in R36.
 - ECO clock nets are routed without their non-default rule, and the tile's output
   tables end at the port buffer's 0.30 pF (a load above it is extrapolated).
 
@@ -168,13 +177,13 @@ specification's figure. The top's (8,200) is twice its synthesized 4,100 cells.
 | `make handoff` | The hand-off views of both levels in `build/handoff/` |
 | `make -k signoff` | `make all`, then the sign-off command on the tile (`signoff-tile`) and the top (`signoff-top`), and every own check with its bad input (`own-checks`) |
 | `make check-fingerprints` | Each level's stage fingerprints (`make fingerprints`) against the release's in `runs/fingerprints/`; fails on the first stage that differs. Run it before an ECO on the release |
-| `make rc-classes-top`, `make rc-table-trial-top RC_TABLE=FILE` | Where the top's estimate and its routed wires part; another layer RC file judged on the top's own global route |
+| `make rc-classes-top`, `make rc-table-trial-top RC_TABLE=FILE [USAGE_TABLE=FILE]` | Where the top's estimate and its routed wires part; another layer RC file, with a usage table if given, judged on the top's own global route |
+| `make measure-usage-rc-top`, `make update-usage-rc-top RUN=Rnn` | The top's usage table fitted on its routed layout; the committed table rewritten from it |
 
 Every stage rebuilds when the content of its inputs changes. `build/` may be a link to
 a cache folder. The flow runs with 8 threads (`NUM_CORES`); keep the count fixed, since
-the placer and the router repeat only at the same count. R41's `make -k signoff
-check-fingerprints` took 114 min on this machine with R40 beside it for 72 min
-(R36: 115 min; R22 alone: 128 min).
+the placer and the router repeat only at the same count. R45's `make -k signoff` took
+112 min on this machine (R41: 114 min; R36: 115 min; R22 alone: 128 min).
 
 Tools the project needs: the `signoff` command (sign-off 1.6d, the project's
 sign-off: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME`, the
@@ -194,6 +203,29 @@ SymbiYosys with z3 and yices, KLayout and Python 3.
 | [doc/flat_timing.rst](doc/flat_timing.rst) | Flat timing across the hierarchy |
 | [runs/](runs/) | The run table and the records of runs that decided something |
 | [signoff/pending](signoff/pending) | Every open miss with its figure |
+
+## Release 1.2.2
+
+Release 1.2.2 is the commit that adds this section. Its layouts are those of run R45,
+`make -k signoff` from a clean checkout of commit 3e284d6, in which both levels passed
+sign-off, `record` included, and every own check passed with every bad input failing as
+it must. `signoff run --record` wrote R45's figures of the top to
+[runs/signoff.csv](runs/signoff.csv) (the tile's equal Release 1.2's), and run R46 applied
+the release bars (`signoff run signoff/LEVEL.toml --release`) to R45's databases at
+commit 3e284d6: SIGNOFF PASS on `hist_tile` (29 passed) and SIGNOFF PASS on
+`moorhen_hist` (30 passed), as printed. The stage fingerprints in
+[runs/fingerprints/](runs/fingerprints/) are R45's: the tile's equal Release 1.2's at
+every stage, and the top's equal them up to the clock tree and differ from global
+routing on. Run R47, a fresh clone of the commit that committed them, rebuilt both
+levels with `make all check-fingerprints` and matched them at every stage. Later
+commits change no input of the layouts: they add documents and records.
+
+What Release 1.2.2 adds to 1.2.1: the top's usage-aware global route estimate
+(flow/scripts/usage_rc.tcl, its table flow/moorhen_hist/usage_rc.tsv fitted on R36,
+`make measure-usage-rc-top` and `make update-usage-rc-top`), which the stage-end repair
+and the correlation and margin checks take, and its unit test in CI. The records are
+runs/r44_usage_rc.rst, runs/r45_clean_signoff.rst, runs/r46_release.rst and
+runs/r47_rebuild.rst.
 
 ## Release 1.2.1
 
