@@ -135,19 +135,22 @@ from ``scan_in[8]`` that the top's sign-off passes.
 Figures of the signed-off runs
 ------------------------------
 
-Run R36 (both levels from a clean checkout of commit 9bdc865):
+Run R45 (both levels from a clean checkout of commit 3e284d6, Release 1.2.2):
 
 ::
 
     corner mode    setup WNS  setup TNS  hold WNS  hold TNS  edge setup  edge hold  result
-    slow   func        0.052      0.000     0.187     0.000       0.725      0.782  pass
-    slow   shift       5.131      0.000     0.187     0.000      26.631      0.782  pass
-    fast   func        4.338      0.000     0.052     0.000       4.066      0.292  pass
-    fast   shift       6.421      0.000     0.052     0.000      28.612      0.292  pass
+    slow   func        0.052      0.000     0.187     0.000       0.720      0.747  pass
+    slow   shift       5.127      0.000     0.187     0.000      26.636      0.747  pass
+    fast   func        4.338      0.000     0.052     0.000       4.064      0.279  pass
+    fast   shift       6.419      0.000     0.052     0.000      28.610      0.279  pass
 
     Worst path from an input or to an output port (ns), reported and not judged
-    slow   func   setup    2.085  hold    0.271
-    fast   func   setup    3.739  hold    0.022
+    slow   func   setup    2.090  hold    0.272
+    fast   func   setup    3.743  hold    0.023
+
+Run R36 (commit 9bdc865, Release 1.2) gave the same +0.052 ns setup and +0.052 ns hold
+between registers, with edge figures of 0.725 and 0.782 ns at slow.
 
 Run R34 (commit 8ae39c9) gave +0.052 ns setup and +0.052 ns hold between registers.
 Run R29 (commit 683954b) gave +0.126 ns setup and +0.048 ns hold between registers.

@@ -567,43 +567,44 @@ own checks are not included.
    :header-rows: 1
 
    * - Stage
-     - ``hist_tile``, run R36 (8 threads)
-     - ``moorhen_hist``, run R36 (8 threads)
+     - ``hist_tile``, run R45 (8 threads)
+     - ``moorhen_hist``, run R45 (8 threads)
    * - Synthesis
-     - 25 s
+     - 20 s
      - 4 s
    * - Floorplan, macros, scan flops, power grid
-     - 11 s
+     - 8 s
      - 4 s
    * - Placement and scan stitching
-     - 1 min 41 s
-     - 1 min 00 s
+     - 1 min 35 s
+     - 52 s
    * - Clock tree and repair
-     - 56 s
-     - 29 s
+     - 1 min 02 s
+     - 23 s
    * - Global route and repair
-     - 2 min 28 s
-     - 1 min 55 s
+     - 2 min 07 s
+     - 1 min 39 s
    * - Detailed route
-     - 6 min 09 s
-     - 16 min 42 s
+     - 6 min 28 s
+     - 14 min 52 s
    * - Fill, final report, GDS
-     - 47 s
-     - 29 s
+     - 51 s
+     - 44 s
    * - Whole flow
-     - 12 min 38 s
-     - 20 min 42 s
+     - 12 min 32 s
+     - 18 min 39 s
 
 .. end generated: runtimes
 
 In the same run the tile met timing at the ECO's first check and passed through
 unchanged. The top met timing too, and its ECO ran one round for the antenna rule: two
-diodes, two nets routed again, 2.5 min with the GDS. The tile's views took about
-1 min, sign-off 10 min on each level, and the own checks 56 min. The whole ``make -k
-signoff`` took 115 min at 8 threads (run R36, with trial R37 beside it for its first
-27 min; R34 took 112 min and R22 128 min). The top's detailed routing includes the
-stage's own antenna repair, which added 10 diodes and then one in each of three more
-rounds, with a route after each, so the top was routed five times.
+diodes, two nets routed again, about 5 min with the final stage and the GDS. The tile's
+views took about 1 min, sign-off 10 and 11 min, and the own checks 53 min. The whole
+``make -k signoff`` took 112 min at 8 threads (run R45, runs/r45_clean_signoff.rst;
+R41 took 114 min, R36 115 min and R22 128 min). The top's detailed routing includes
+the stage's own antenna repair, which added 15 diodes and then one, with a route after
+each, so the top was routed three times (R36: five times). The usage-aware estimate
+takes the global route stage's closing script from 16 to 32 s (R43 and R44).
 
 Taking a new block through
 --------------------------

@@ -9,8 +9,8 @@ Moorhen-HIST interface, and its design in the Moorhen-HIST specification. This p
 gives what you need to place the block on a chip: its outline and pins, what its
 clocks, resets and ports expect, its scan chains, its power and the views.
 
-The measured figures come from run R36, which built and signed off both levels from a
-clean checkout of commit 9bdc865. Every table
+The measured figures come from run R45, which built and signed off both levels from a
+clean checkout of commit 3e284d6 (Release 1.2.2). The tile's layout is R36's. Every table
 whose title names a run is written by ``flow/checks/doc_tables.py``, and you can write
 them again from a new run as described in `Regenerating the tables`_.
 
@@ -30,7 +30,7 @@ pins are on the south edge. Each clock pin stands in the middle of its group wit
    :header-rows: 1
 
    * - Figure
-     - Run R36
+     - Run R45
    * - Outline (LEF ``SIZE``)
      - 3,067.20 x 1,530.90 um, 2.004:1
    * - Signal pins
@@ -42,7 +42,7 @@ pins are on the south edge. Each clock pin stands in the middle of its group wit
 
 .. generated: pins
 
-.. list-table:: Signal pins, run R36
+.. list-table:: Signal pins, run R45
    :header-rows: 1
 
    * - Side
@@ -93,7 +93,7 @@ the layer of the pin.
 
 .. generated: obstructions
 
-.. list-table:: Obstructions of the abstract, run R36
+.. list-table:: Obstructions of the abstract, run R45
    :header-rows: 1
 
    * - Layer
@@ -160,7 +160,7 @@ lines.
 
 .. generated: supply
 
-.. list-table:: Supply pin shapes of the abstract, run R36
+.. list-table:: Supply pin shapes of the abstract, run R45
    :header-rows: 1
 
    * - Net
@@ -294,7 +294,7 @@ given in the second table.
 
 .. generated: clock-insertion
 
-.. list-table:: Insertion delay from the clock port, minimum / mean / maximum (spread), run R36
+.. list-table:: Insertion delay from the clock port, minimum / mean / maximum (spread), run R45
    :header-rows: 1
 
    * - Clock
@@ -306,43 +306,43 @@ given in the second table.
    * - ``pix_clk``
      - top registers
      - 1837
-     - 3.639 / 3.990 / 4.226 (0.587)
-     - 2.276 / 2.498 / 2.648 (0.372)
-     - 1.547 / 1.680 / 1.774 (0.227)
+     - 3.648 / 3.989 / 4.240 (0.591)
+     - 2.281 / 2.498 / 2.657 (0.375)
+     - 1.551 / 1.679 / 1.780 (0.229)
    * - ``pix_clk``
      - tile clock pins (``u_tile*/pix_clk``)
      - 4
-     - 1.709 / 1.764 / 1.800 (0.091)
-     - 1.062 / 1.093 / 1.115 (0.053)
-     - 0.685 / 0.698 / 0.712 (0.026)
+     - 1.709 / 1.760 / 1.801 (0.092)
+     - 1.062 / 1.090 / 1.115 (0.054)
+     - 0.684 / 0.695 / 0.711 (0.027)
    * - ``pix_clk``
      - clock gates
      - 40
-     - 1.086 / 3.224 / 3.648 (2.562)
-     - 0.689 / 2.022 / 2.277 (1.588)
-     - 0.459 / 1.365 / 1.525 (1.066)
+     - 1.086 / 3.223 / 3.644 (2.558)
+     - 0.688 / 2.021 / 2.275 (1.587)
+     - 0.457 / 1.363 / 1.523 (1.065)
    * - ``pix_clk``
      - top registers, mean in the sign-off report
      - -
      - 3.973
-     - 2.499
-     - 1.697
+     - 2.498
+     - 1.696
    * - ``mcu_clk``
      - top registers
      - 62
-     - 0.651 / 0.697 / 0.722 (0.071)
-     - 0.410 / 0.438 / 0.456 (0.045)
-     - 0.277 / 0.295 / 0.306 (0.029)
+     - 0.652 / 0.696 / 0.720 (0.067)
+     - 0.411 / 0.438 / 0.454 (0.043)
+     - 0.277 / 0.295 / 0.304 (0.027)
    * - ``mcu_clk``
      - clock gates
      - 2
-     - 0.259 / 0.260 / 0.260 (0.001)
+     - 0.260 / 0.260 / 0.260 (0.001)
      - 0.162 / 0.162 / 0.162 (0.000)
      - 0.109 / 0.109 / 0.109 (0.000)
    * - ``mcu_clk``
      - top registers, mean in the sign-off report
      - -
-     - 0.696
+     - 0.695
      - 0.438
      - 0.296
 
@@ -358,7 +358,7 @@ about 0.5 ns ahead of the tile's registers on purpose (``SRAM_CLOCK_LEAD_NS``).
 
 .. generated: tile-insertion
 
-.. list-table:: Insertion delay inside ``hist_tile`` from its ``pix_clk`` pin, run R36
+.. list-table:: Insertion delay inside ``hist_tile`` from its ``pix_clk`` pin, run R45
    :header-rows: 1
 
    * - Sinks
@@ -543,7 +543,7 @@ judges the same paths at slow and fast with its own extraction.
 
 .. generated: clock-references
 
-.. list-table:: Register that the port budgets count from, and its clock arrival, run R36
+.. list-table:: Register that the port budgets count from, and its clock arrival, run R45
    :header-rows: 1
 
    * - Clock
@@ -553,9 +553,9 @@ judges the same paths at slow and fast with its own extraction.
      - fast 1.32 V -40 C
    * - ``pix_clk``
      - func and shift
-     - ``u_packet_decoder/cfg_data[22]$_DFF_P_/CLK`` at 3.990 ns
-     - ``u_packet_decoder/cfg_data[21]$_DFF_P_/CLK`` at 2.499 ns
-     - ``u_stream_broadcast/g_stage[0].data0[0]$_DFF_P_/CLK`` at 1.680 ns
+     - ``u_packet_decoder/cfg_data[11]$_DFF_P_/CLK`` at 3.989 ns
+     - ``u_stream_broadcast/g_stage[0].data0[11]$_DFF_P_/CLK`` at 2.498 ns
+     - ``u_stream_broadcast/g_tile[2].data1[0]$_DFF_P_/CLK`` at 1.679 ns
    * - ``mcu_clk``
      - func and shift
      - ``u_read_channel/u_ready_sync/stage1$_DFF_PN0_/CLK`` at 0.685 ns
@@ -566,7 +566,7 @@ judges the same paths at slow and fast with its own extraction.
 
 .. generated: ports-func
 
-.. list-table:: Worst port slack in ``func``, run R36
+.. list-table:: Worst port slack in ``func``, run R45
    :header-rows: 1
 
    * - Interface
@@ -576,75 +576,75 @@ judges the same paths at slow and fast with its own extraction.
      - fast (ns)
    * - Pixel stream inputs (``pix_``)
      - setup
-     - 2.237
-     - 3.066
-     - 3.561
+     - 2.244
+     - 3.071
+     - 3.564
    * - Pixel stream inputs (``pix_``)
      - hold
-     - 0.776
-     - 0.481
+     - 0.761
+     - 0.470
+     - 0.275
+   * - Packet inputs (``pkt_``)
+     - setup
+     - 2.441
+     - 3.199
+     - 3.650
+   * - Packet inputs (``pkt_``)
+     - hold
+     - 0.789
+     - 0.479
      - 0.276
-   * - Packet inputs (``pkt_``)
-     - setup
-     - 2.432
-     - 3.194
-     - 3.648
-   * - Packet inputs (``pkt_``)
-     - hold
-     - 0.790
-     - 0.481
-     - 0.277
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - setup
-     - 7.874
-     - 8.461
-     - 8.792
+     - 7.885
+     - 8.466
+     - 8.795
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - hold
-     - 0.271
-     - 0.150
+     - 0.273
+     - 0.151
      - 0.081
    * - Read responses and interrupt (``mcu_``)
      - setup
-     - 8.678
-     - 8.956
-     - 9.119
+     - 8.666
+     - 8.949
+     - 9.116
    * - Read responses and interrupt (``mcu_``)
      - hold
-     - 0.473
-     - 0.274
-     - 0.162
+     - 0.471
+     - 0.277
+     - 0.161
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - setup
-     - 2.682
-     - 3.623
-     - 4.128
+     - 2.668
+     - 3.616
+     - 4.123
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - hold
-     - 0.553
-     - 0.314
-     - 0.183
+     - 0.557
+     - 0.317
+     - 0.185
    * - Scan outputs (``scan_out``)
      - setup
-     - 2.361
-     - 3.538
+     - 2.368
+     - 3.539
      - 4.239
    * - Scan outputs (``scan_out``)
      - hold
-     - 1.129
-     - 0.670
-     - 0.404
+     - 1.141
+     - 0.679
+     - 0.411
    * - Reset ports (bound by ``set_max_delay``)
      - setup
-     - 1.833
-     - 3.875
-     - 4.996
+     - 1.826
+     - 3.870
+     - 4.993
 
 .. end generated: ports-func
 
 .. generated: ports-shift
 
-.. list-table:: Worst port slack in ``shift``, run R36
+.. list-table:: Worst port slack in ``shift``, run R45
    :header-rows: 1
 
    * - Interface
@@ -654,69 +654,69 @@ judges the same paths at slow and fast with its own extraction.
      - fast (ns)
    * - Pixel stream inputs (``pix_``)
      - setup
-     - 27.565
-     - 28.394
-     - 28.889
+     - 27.572
+     - 28.399
+     - 28.892
    * - Pixel stream inputs (``pix_``)
      - hold
-     - 0.776
-     - 0.481
+     - 0.761
+     - 0.470
+     - 0.275
+   * - Packet inputs (``pkt_``)
+     - setup
+     - 27.769
+     - 28.526
+     - 28.978
+   * - Packet inputs (``pkt_``)
+     - hold
+     - 0.789
+     - 0.479
      - 0.276
-   * - Packet inputs (``pkt_``)
-     - setup
-     - 27.760
-     - 28.522
-     - 28.976
-   * - Packet inputs (``pkt_``)
-     - hold
-     - 0.790
-     - 0.481
-     - 0.277
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - setup
-     - 27.874
-     - 28.461
-     - 28.792
+     - 27.885
+     - 28.466
+     - 28.795
    * - Read requests (``mcu_req_``, ``mcu_rsp_ready``)
      - hold
-     - 0.271
-     - 0.150
+     - 0.273
+     - 0.151
      - 0.081
    * - Read responses and interrupt (``mcu_``)
      - setup
-     - 28.678
-     - 28.956
-     - 29.119
+     - 28.666
+     - 28.949
+     - 29.116
    * - Read responses and interrupt (``mcu_``)
      - hold
-     - 0.473
-     - 0.274
-     - 0.162
+     - 0.471
+     - 0.277
+     - 0.161
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - setup
-     - 27.227
-     - 28.169
-     - 28.674
+     - 27.215
+     - 28.162
+     - 28.669
    * - Scan inputs (``scan_in``, ``scan_en``, ``scan_mode``)
      - hold
-     - 0.553
-     - 0.314
-     - 0.183
+     - 0.557
+     - 0.317
+     - 0.185
    * - Scan outputs (``scan_out``)
      - setup
-     - 26.907
-     - 28.084
-     - 28.757
+     - 26.914
+     - 28.085
+     - 28.762
    * - Scan outputs (``scan_out``)
      - hold
-     - 1.129
-     - 0.670
-     - 0.404
+     - 1.140
+     - 0.679
+     - 0.411
    * - Reset ports (bound by ``set_max_delay``)
      - setup
-     - 31.270
-     - 34.636
-     - 36.493
+     - 31.250
+     - 34.623
+     - 36.484
 
 .. end generated: ports-shift
 
@@ -843,31 +843,31 @@ the idle power check. Size your supply with margin over the workload figure.
    * - Whole block on the workload
      - 81.33 mW (67.8 mA at 1.2 V)
      - estimate, typical corner
-     - top sign-off, run R36
+     - top sign-off, run R45
    * - Four tiles, counted as sign-off counts them
      - 68.66 mW
      - estimate, typical corner
-     - top sign-off, run R36
+     - top sign-off, run R45
    * - Top's own cells
-     - 12.66 mW
+     - 12.67 mW
      - estimate, typical corner
-     - top sign-off, run R36
+     - top sign-off, run R45
    * - One tile
      - 17.17 mW, of which SRAMs 5.10 mW
      - estimate, typical corner, SRAM power from the typical model
-     - tile sign-off, run R36
+     - tile sign-off, run R45
    * - Leakage, top's own cells
      - 3.44 uW
      - estimate, typical corner
-     - top sign-off, run R36
+     - top sign-off, run R45
    * - Standard cells on the workload, top and four tiles
      - 84.75 mW
      - estimate, typical corner
-     - ``make check-idle-power`` on runs R36 and R36
+     - ``make check-idle-power`` on runs R45 and R45
    * - Standard cells in idle (clock running, no valid pixels)
      - 5.87 mW (6.92% of the workload)
      - estimate, typical corner
-     - ``make check-idle-power`` on runs R36 and R36
+     - ``make check-idle-power`` on runs R45 and R45
 
 .. end generated: power
 
@@ -884,18 +884,18 @@ so a later run of the block may use more of it than these figures show.
    :header-rows: 1
 
    * - Rail
-     - Tile, run R36
-     - Top, run R36
+     - Tile, run R45
+     - Top, run R45
      - Block
      - Left to the chip
    * - ``VDD``
      - 0.026% (0.32 mV) of 2%
-     - 0.060% (0.73 mV) of 1%
+     - 0.060% (0.72 mV) of 1%
      - 0.087% (1.04 mV)
      - 2.91% (35.0 mV)
    * - ``VSS``
      - 0.025% (0.30 mV) of 2%
-     - 0.048% (0.58 mV) of 1%
+     - 0.048% (0.57 mV) of 1%
      - 0.073% (0.88 mV)
      - 2.93% (35.1 mV)
 
@@ -969,7 +969,7 @@ model are copies of the views that the top was built and signed off with
    * - ``hist_tile_slow.lib``, ``hist_tile_typ.lib``, ``hist_tile_fast.lib``
      - against the tile's extracted timing by ``check-handoff-liberty``. The setup
        and hold arcs carry the tile's derates, which ``write_timing_model`` leaves
-       out. In R36 every figure matches within 10 ps or 1% at slow, typical and fast
+       out. In R45 every figure matches within 10 ps or 1% at slow, typical and fast
        (worst -9.5, -9.0 and -8.2 ps, on read_data outputs at 0.30 pF). Each
        output's driver is fixed in its pin's row at the core's edge; in R29, with
        the drivers up to 36 um from their pins, read_data[3] was 16.9 ps short at
@@ -1001,10 +1001,10 @@ hand-off views, both sign-off reports and the own checks first, then run:
 .. code-block:: sh
 
    make clock-report
-   make doc-tables TILE_RUN=R36 TOP_RUN=R36
+   make doc-tables TILE_RUN=R45 TOP_RUN=R45
 
-with the names of the new runs. The tables on this page were written so from the
-build folder of run R36 (``BUILD=...`` and ``INTEGRATION_OUT=...`` on the command line).
+with the names of the new runs. The tables on this page were written so in the clone of
+run R45, at commit 759bc31, whose changes after 3e284d6 are documents and records.
 
 ``clock-report`` runs nine OpenROAD sessions (the top in both modes and the tile in
 ``func``, at each corner, about 10 s each for the top and 30 s for the tile at 2
