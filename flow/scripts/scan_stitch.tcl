@@ -136,8 +136,19 @@ foreach chain $chains {
     from [[lindex $ordered 0] getName] to [[lindex $ordered end] getName]"
 }
 
-# Remove tie cells that drove the scan outputs and now drive nothing
-foreach net [lsort -unique $tie_nets] {
+# Remove tie cells that drove the scan outputs and now drive nothing, in the
+# order of their nets' names. A sort of the nets' Tcl handles orders them by
+# their memory addresses, which differ from run to run, and the database
+# keeps the order in which objects were destroyed: run R48 removed the top's
+# three tie cells in another order than R45, its database after this step
+# differed from R45's in 36 bytes that no placement figure shows, and global
+# placement, which reads them, placed the top differently (runs/r47_rebuild.rst).
+set tie_by_name [dict create]
+foreach net $tie_nets {
+  dict set tie_by_name [$net getName] $net
+}
+foreach name [lsort [dict keys $tie_by_name]] {
+  set net [dict get $tie_by_name $name]
   if { [llength [$net getBTerms]] > 0 } {
     continue
   }
