@@ -349,7 +349,9 @@ The stage's last repair and every later reading of the estimate take the scaled
 parasitics (doc/flow.rst, Technology set-up). Judged on R29's, R34's and R36's own global routes,
 the commit class's worst moves from -9.36%, -9.98% and -7.34% to -6.78%, -6.17% and
 -5.88%; trial R44, which rebuilt Release 1.2.1's top from its clock tree with the
-table, read -6.20% and no path over 10%. The scan input paths barely move (-10.52% on
+table, read -6.20% and no path over 10%, as did R45. Run R47, a rebuild whose top
+parted from R45's at global placement (runs/r47_rebuild.rst), read -7.47% with the
+table and -10.05%, one path over, with the layer table alone on the same global route. The scan input paths barely move (-10.52% on
 R34, -9.02% on R36, -8.79% on R44): their one to three long Metal2 and Metal4 nets up
 the spine read more than their GCells' usage says, and the table does not fix them.
 The tile names no usage table.

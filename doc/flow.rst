@@ -71,7 +71,9 @@ lists are sorted, no step has a time limit, and no database holds a folder path.
 stamps did hold one up to commit fa32d4b (Release 1.2.1): the set-up named its layer RC file by its full
 path, and the top's settings named the tile's views by theirs, so a build folder that
 moved ran every stage again, with the same databases. Both are now named from the build
-folder, and a moved build folder runs nothing again.
+folder, and a moved build folder runs nothing again. That reading missed one order
+taken from memory addresses, in the scan hook, which runs R47 and R48 found (below); it
+was fixed in commit 2989533.
 
 ``make fingerprints`` writes, for each level, the
 SHA-256 of the DEF that OpenROAD writes from each stage database (``1_synth`` to
@@ -99,11 +101,30 @@ A rebuild of Release 1.2 on another machine of the same kind gave the tile's lay
 exactly and a different top: its global placement ended at the same iteration, 974,
 with 462,256.7 um of wire against R36's 462,526.3 um, so the top differed there or
 before. No stage figure of the earlier top stages and no database of that rebuild is
-at hand, so the first stage that differed, and whether its inputs were equal, could not
-be shown. Nothing in the flow that depends on the host was found. Treat a rebuild on
-another host as a new layout until ``check-fingerprints`` passes on it. When it fails,
-its first failing stage, with the fingerprint of every stage before it equal, is the
-point where the tools on that host part from this one.
+at hand, so the first stage that differed there, and whether its inputs were equal,
+could not be shown. The flow defect below, an order taken from memory addresses, fits
+it, and nothing in the flow that depends on the host was found.
+
+Runs R47 and R48, rebuilds of Release 1.2.2 on this machine (runs/r47_rebuild.rst),
+parted the same way, and there the cause could be read. The top's ``2_floorplan.odb``,
+its SDC, its netlist and the tile's views were the same bytes as the release's. Global
+placement without the pins (``3_1_place_gp_skip_io``) wrote a database with the same
+DEF and the same value of every attribute that OpenDB shows, but 36 other bytes
+different, and global placement (``3_3_place_gp``), which repeats exactly from the same
+bytes, read them. The step's log showed why: the project's scan hook
+(``flow/scripts/scan_stitch.tcl``) removed the scan outputs' tie cells in another order,
+because it sorted their nets by their Tcl handles, whose text is a memory address, and
+the database keeps the order in which objects were destroyed. The hook now removes them
+in the order of the nets' names (commit 2989533), and the step then writes the same
+bytes every time. That order is not the release's for the tile, so the fix changes the
+layouts of both levels from placement on.
+
+Treat a rebuild as a new layout until ``check-fingerprints`` passes on it. When it
+fails, its first failing stage, with the fingerprint of every stage before it equal, is
+where the builds parted; when that is ``3_3_place_gp``, compare the sha1 of
+``3_1_place_gp_skip_io.odb`` that the ORFS log of that step prints. A flow hook must not
+take an order from object handles, hashes or file listings: sort by name or by a
+figure of the object.
 
 Technology set-up
 -----------------

@@ -107,3 +107,9 @@ r45,2026-12-26,3e284d6,hist_tile,margins (own),0.052,0,0.042,,,,r45_clean_signof
 r45,2026-12-26,3e284d6,moorhen_hist,margins (own),0.570,0,0.062,,,,r45_clean_signoff.rst
 r46,2026-12-26,3e284d6,hist_tile,signoff --release,0.057,0,0.053,0,0,329012,r46_release.rst
 r46,2026-12-26,3e284d6,moorhen_hist,signoff --release,0.574,0,0.050,0,0,218352,r46_release.rst
+r47,2026-12-26,759bc31,hist_tile,signoff,0.057,0,0.053,0,0,329012,r47_rebuild.rst
+r47,2026-12-26,759bc31,moorhen_hist,signoff,0.518,0,0.057,0,0,217940,r47_rebuild.rst
+r48,2026-12-26,52d79dd,moorhen_hist,fingerprints (as r47),,,,,,,r47_rebuild.rst
+r49,2026-12-27,2989533,hist_tile,signoff,0.081,0,0.056,0,0,329030,r47_rebuild.rst
+r50,2026-12-27,2989533,moorhen_hist,fingerprints (as r49),,,,,,,r47_rebuild.rst
+r49,2026-12-27,2989533,moorhen_hist,signoff,0.592,0,0.038,0,0,216360,r47_rebuild.rst

@@ -12,27 +12,34 @@ It is implemented on IHP SG13G2 with OpenROAD-flow-scripts.
 
 ![Routed top, moorhen_hist, with its four tiles as black boxes (run R45, commit 3e284d6)](doc/pictures/moorhen_hist_routed.png)
 
-**Release 1.2.2: both levels are signed off from a clean checkout on this machine with
-an estimate that takes the global router's usage, and every own check passes here; the
-top's RC correlation is not shown to hold on every rebuild.** On this machine (Intel
-Xeon at 2.60 GHz, 15 cores), run R45 built both levels from a fresh clone of commit
-3e284d6 with `make -k signoff` and ran the sign-off command (`signoff`, version 1.6d) on
-each: SIGNOFF PASS on `hist_tile` (29 passed) and on `moorhen_hist` (30 passed) at the
-first run, `record` included, with every own check and its bad input passing. Run R46
-applied the release bars to R45's layouts, and run R47 rebuilt them from a fresh clone
-and matched R45's stage fingerprints (Release 1.2.2 below). Against Release 1.2.1 the
-tile is unchanged, and the top's global route stage scales each net's estimate by the
-global router's usage in its GCells, its share in the channels and its pin stubs, with
-coefficients fitted on R36 and judged on R29 and R34 (runs/r44_usage_rc.rst). That
-answers the cause of the miss that a rebuild of Release 1.2 on another machine found,
-a packet decoder commit path at -10.89% against the 10% limit: the commit paths cross
-the spine's most crowded wiring, where OpenRCX reads up to 1.14 times the estimate
-(runs/r40_rc_classes.rst). Their worst is now -6.20% on R45, and -5.9 to -6.8% on R29's,
-R34's and R36's global routes estimated again. The top's scan input paths are not fixed
-by it (-8.79% on R45, -10.52% on R34's routes), so the row in
-[signoff/pending](signoff/pending) stays. `make check-fingerprints` compares any rebuild
-with the release and names the first stage that differs. Weaknesses that remain are
-listed under Status.
+**Release 1.2.2: both levels are signed off from a clean checkout on this machine (run
+R45) with an estimate that takes the global router's usage, and every own check passed
+on that run; but a rebuild of it doesn't match its fingerprints, because of a flow
+defect that is now fixed, and the fixed flow has no release yet.** On this machine (Intel Xeon at
+2.60 GHz, 15 cores), run R45 built both levels from a fresh clone of commit 3e284d6 with
+`make -k signoff` and ran the sign-off command (`signoff`, version 1.6d) on each: SIGNOFF
+PASS on `hist_tile` (29 passed) and on `moorhen_hist` (30 passed) at the first run,
+`record` included, with every own check and its bad input passing. Run R46 applied the
+release bars to R45's layouts. Against Release 1.2.1 the tile is unchanged, and the
+top's global route stage scales each net's estimate by the global router's usage in its
+GCells, its share in the channels and its pin stubs, with coefficients fitted on R36 and
+judged on R29 and R34 (runs/r44_usage_rc.rst). That answers the cause of the miss that a
+rebuild of Release 1.2 on another machine found, a packet decoder commit path at -10.89%
+against the 10% limit: the commit paths cross the spine's most crowded wiring, where
+OpenRCX reads up to 1.14 times the estimate (runs/r40_rc_classes.rst). Their worst is
+now -6.20% on R45 and -7.47% on R47's different top (-10.05% there with the layer table
+alone). Runs R47 and R48 rebuilt Release 1.2.2 from fresh clones and gave R45's tile
+but a different top from global placement on, as the other machine had: the scan hook
+removed three tie cells in the order of their memory addresses, and the database keeps
+that order (runs/r47_rebuild.rst). Commit 2989533 removes them in their names' order,
+which changes both levels' layouts. Two fresh clones of it, R49 and R50, built the same
+databases at every stage of both levels, and R49's layouts gave SIGNOFF PASS on both
+levels (29 and 30 passed); they have not been through the
+own checks or the release bars, and `make check-fingerprints` against Release 1.2.2's
+tables fails on them, as it must. The top's scan input paths are not fixed by the usage
+scaling (-8.79% on R45, -10.52% on R34's routes), so the row in
+[signoff/pending](signoff/pending) stays. Weaknesses that remain are listed under
+Status.
 
 ## Targets and measured results
 
@@ -134,15 +141,15 @@ Closed:
 Open: [signoff/pending](signoff/pending) holds one row, the top's RC correlation, which
 is not shown to hold on every rebuild: the other machine's rebuild of Release 1.2 read
 one commit path at -10.89%, and with the usage-aware estimate R34's stored routes still
-read one scan input path at -10.52%. On this machine the top rebuilds exactly (R36, R40,
-R41, R43 for Release 1.2's layouts; R45 and R47 for Release 1.2.2's). Weaknesses found
-by the runs and left as they are:
+read one scan input path at -10.52%. The release's rebuild doesn't match (R47, R48); its
+cause is fixed in commit 2989533, whose layouts are not yet through every check
+(R49 and R50 built the same databases, and R49's sign-off passed on both levels). Weaknesses found by the runs and
+left as they are:
 
-- Where the other machine's top first parted from R36's, and why, is not shown: no
-  database or early stage figure of that rebuild is at hand, and here global placement
-  gives the same result at any thread count, on any cores and with the C library's CPU
-  paths off (runs/r40_rebuild.rst). `make check-fingerprints` on that machine would
-  name the stage.
+- The other machine's top parted from R36's at global placement, as R47's and R48's
+  did from R45's. The scan hook's order from memory addresses, now fixed, fits it, but
+  that machine's logs were not at hand to show the order there (runs/r40_rebuild.rst,
+  runs/r47_rebuild.rst).
 - The top's scan input paths are the closest to the correlation limit (-8.79% in R45).
   They are short (0.5 to 0.9 ns) and carry one to three long Metal2 and Metal4 nets
   each up the spine to a tile's scan pin. Those nets read more than their GCells' usage
@@ -206,7 +213,8 @@ SymbiYosys with z3 and yices, KLayout and Python 3.
 
 ## Release 1.2.2
 
-Release 1.2.2 is the commit that adds this section. Its layouts are those of run R45,
+Release 1.2.2 is commit 759bc31, which committed R45's fingerprint tables and figures
+and first added this section. Its layouts are those of run R45,
 `make -k signoff` from a clean checkout of commit 3e284d6, in which both levels passed
 sign-off, `record` included, and every own check passed with every bad input failing as
 it must. `signoff run --record` wrote R45's figures of the top to
@@ -216,16 +224,22 @@ commit 3e284d6: SIGNOFF PASS on `hist_tile` (29 passed) and SIGNOFF PASS on
 `moorhen_hist` (30 passed), as printed. The stage fingerprints in
 [runs/fingerprints/](runs/fingerprints/) are R45's: the tile's equal Release 1.2's at
 every stage, and the top's equal them up to the clock tree and differ from global
-routing on. Run R47, a fresh clone of the commit that committed them, rebuilt both
-levels with `make all check-fingerprints` and matched them at every stage. Later
-commits change no input of the layouts: they add documents and records.
+routing on. Runs R47 and R48, fresh clones of commit 759bc31 and of 52d79dd (documents
+only after it), rebuilt both levels with `make all check-fingerprints`: the tile matched
+at every stage, and the top matched up to `3_2_place_iop` and differed from
+`3_3_place_gp` on. So Release 1.2.2's top can't be rebuilt reliably from its commit. The
+cause is the scan hook's order of removing the scan outputs' tie cells, taken from
+memory addresses (runs/r47_rebuild.rst). Commit 2989533 fixes it and changes the layouts
+of both levels; two fresh clones of it, R49 and R50, built the same databases at every
+stage of both levels. The commits between 759bc31 and 2989533 change no input of the
+layouts: they regenerate the documents' measured tables from R45 and add records.
 
 What Release 1.2.2 adds to 1.2.1: the top's usage-aware global route estimate
 (flow/scripts/usage_rc.tcl, its table flow/moorhen_hist/usage_rc.tsv fitted on R36,
 `make measure-usage-rc-top` and `make update-usage-rc-top`), which the stage-end repair
 and the correlation and margin checks take, and its unit test in CI. The records are
 runs/r44_usage_rc.rst, runs/r45_clean_signoff.rst, runs/r46_release.rst and
-runs/r47_rebuild.rst.
+runs/r47_rebuild.rst (R47 and R48, and R49 and R50 of the fixed flow).
 
 ## Release 1.2.1
 
