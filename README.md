@@ -138,13 +138,14 @@ Closed:
   no path of the 200 worst over 10% (worst -8.79%, a scan input; the packet decoder's
   commit paths -6.20% at worst, against -7.34% in R36).
 
-Open: [signoff/pending](signoff/pending) holds one row, the top's RC correlation, which
-is not shown to hold on every rebuild: the other machine's rebuild of Release 1.2 read
+Open: [signoff/pending](signoff/pending) holds two rows. The first is the fingerprint
+check, which fails on every rebuild against Release 1.2.2's tables (below). The second
+is the top's RC correlation, which is not shown to hold on every rebuild: the other machine's rebuild of Release 1.2 read
 one commit path at -10.89%, and with the usage-aware estimate R34's stored routes still
 read one scan input path at -10.52%. The release's rebuild doesn't match (R47, R48); its
 cause is fixed in commit 2989533, whose layouts are not yet through every check
-(R49 and R50 built the same databases, and R49's sign-off passed on both levels). Weaknesses found by the runs and
-left as they are:
+(R49 and R50 built the same databases, and R49's sign-off passed on both levels).
+Weaknesses found by the runs and left as they are:
 
 - The other machine's top parted from R36's at global placement, as R47's and R48's
   did from R45's. The scan hook's order from memory addresses, now fixed, fits it, but
