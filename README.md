@@ -38,8 +38,9 @@ levels (29 and 30 passed); they have not been through the
 own checks or the release bars, and `make check-fingerprints` against Release 1.2.2's
 tables fails on them, as it must. The top's scan input paths are not fixed by the usage
 scaling (-8.79% on R45, -10.52% on R34's routes), so the row in
-[signoff/pending](signoff/pending) stays. Weaknesses that remain are listed under
-Status.
+[signoff/pending](signoff/pending) stays. The read port accepts requests for up to 3
+`mcu_clk` edges after a pixel reset, which the requirements don't allow, and that miss
+is listed there too. Weaknesses that remain are listed under Status.
 
 ## Targets and measured results
 
@@ -56,6 +57,7 @@ signoff/LEVEL.toml` of R45.
 | Scan shift 25 MHz | slack >= 0 | met in shift mode at both levels; flat shift setup +5.13 ns at slow, hold +0.052 ns at fast | sign-off; `make check-flat-timing` |
 | Full scan, every chain shifts | all chains | tile chains of 1,035 and 1,036 flops, top chains of 918, 919 and 62, all flushed at 40 ns | `make check-scan-tile check-scan-top` |
 | Input delay 2.6 ns (pixels, packets), 10 ns (read request); output delay 10 ns | as stated | constrained as stated and met | top sign-off |
+| No port accepts a transfer while the logic behind it is in reset | no request accepted once `pix_rst_n` is low | **not met**: the read port still accepts requests at up to 3 `mcu_clk` edges (60 ns) after `pix_rst_n` falls, and answers each with `mcu_rsp_error`. `mcu_req_ready` is low from the edge after the `mcu_` side sees the reset | top-level bench, `test=resets_pix` (20 reset phases with a request held), which fails an acceptance after the third edge and any answer but an error |
 | Starting utilization | tile 52%, top 58% | tile 51.3%, top spine 58.2% | `flow/checks/utilization.py --start` |
 | Plain channels between tiles | <= 30 um | 29.82 um | floorplan |
 | Outline, 2:1, fixed at RTL freeze | top 3,067.20 x 1,530.90 um, tile 1,425.60 x 669.06 um | as stated: 4,695,576.5 and 953,811.9 um2 against the locked goals of 4,695,577 and 953,812 um2 | sign-off `goals` |
@@ -138,13 +140,28 @@ Closed:
   no path of the 200 worst over 10% (worst -8.79%, a scan input; the packet decoder's
   commit paths -6.20% at worst, against -7.34% in R36).
 
-Open: [signoff/pending](signoff/pending) holds two rows. The first is the fingerprint
-check, which fails on every rebuild against Release 1.2.2's tables (below). The second
-is the top's RC correlation, which is not shown to hold on every rebuild: the other machine's rebuild of Release 1.2 read
-one commit path at -10.89%, and with the usage-aware estimate R34's stored routes still
-read one scan input path at -10.52%. The release's rebuild doesn't match (R47, R48); its
-cause is fixed in commit 2989533, whose layouts are not yet through every check
-(R49 and R50 built the same databases, and R49's sign-off passed on both levels).
+Open: [signoff/pending](signoff/pending) holds three rows. The first is the top's RC
+correlation, which is not shown to hold on every rebuild: the other machine's rebuild of
+Release 1.2 read one commit path at -10.89%, and with the usage-aware estimate R34's
+stored routes still read one scan input path at -10.52%. The second is the fingerprint
+check, which fails on every rebuild against Release 1.2.2's tables (below). The
+release's rebuild doesn't match (R47, R48). Its cause is fixed in commit 2989533, whose
+layouts are not yet through every check (R49 and R50 built the same databases, and
+R49's sign-off passed on both levels). The third is the read port's acceptance during
+a pixel reset.
+
+The read port departs from the requirement that no port accepts a transfer while the
+logic behind it is in reset. For up to 3 `mcu_clk` edges (60 ns) after `pix_rst_n`
+falls, a request is still accepted, and it is answered with `mcu_rsp_error`, so nothing
+is lost or doubled. `mcu_req_ready` is a register on `mcu_clk`, and the `mcu_` side
+learns of the pixel reset only through a two-flop synchronizer. A ready that fell
+between `mcu_clk` edges would let a controller behind the 10 ns output delay count a
+request that the block never took, and the controller would then wait forever
+([doc/design_review.rst](doc/design_review.rst), row S1). No register on `mcu_clk` can
+know at an edge of a pixel reset that fell a few ns before it, so the requirement can't
+be met while every `mcu_` output changes only at `mcu_clk` edges, and the RTL keeps the
+interface's rule ([doc/interface.rst](doc/interface.rst), Resets).
+
 Weaknesses found by the runs and left as they are:
 
 - The other machine's top parted from R36's at global placement, as R47's and R48's
