@@ -449,9 +449,10 @@ may be used alone.
      - What you see at the ports
    * - ``pix_rst_n`` asserted alone
      - The configuration, the counts and the frame number clear at once. A read in
-       flight is answered with ``mcu_rsp_error``, and ``mcu_req_ready`` falls
-       within 3 ``mcu_clk`` edges. A request accepted in those edges is answered with
-       ``mcu_rsp_error`` too
+       flight is answered with ``mcu_rsp_error``, or with its data if its answer
+       reached the ``mcu_`` side before the reset. ``mcu_req_ready`` falls within 3
+       ``mcu_clk`` edges, and a request accepted in those edges is answered with
+       ``mcu_rsp_error``
    * - ``pix_rst_n`` released
      - The tiles clear every SRAM word of both sets (256 cycles).
        ``mcu_req_ready`` rises within 6 ``mcu_clk`` edges after the clear ends.
@@ -464,7 +465,9 @@ may be used alone.
        reset. Histograms, counts and configuration are kept
    * - ``mcu_rst_n`` released
      - ``mcu_req_ready`` rises within 6 ``mcu_clk`` edges when the pixel side is
-       ready. ``mcu_irq`` stays low until the next swap
+       ready. ``mcu_irq`` stays low until the first swap after the second ``mcu_clk``
+       edge after the release. An earlier swap, also one during the reset, gives
+       no interrupt
    * - Both asserted
      - Both outcomes above
    * - Both released, any order

@@ -307,7 +307,8 @@ ignored.
      - w = 0: 0, 4095, enabled; else 0, 0, disabled
 
 Matrix coefficients are signed two's complement with 8 fraction bits (-2.0 to
-+1.996). Offsets are signed integers (-1024 to 1023).
++1.996). The offsets o0 to o2 are signed integers (-1024 to 1023). The bin offset is
+unsigned (0 to 1023).
 
 Binning
 ~~~~~~~
@@ -389,7 +390,8 @@ of request and response is the order of acceptance.
      - unmapped
      - ``mcu_rsp_error`` set, data 0
 
-The frame number counts swaps since the pixel-side reset, modulo 2^16. ``valid`` is
+Bits of ``FRAME`` and ``INFO`` that the table doesn't name read 0. The frame number
+counts swaps since the pixel-side reset, modulo 2^16. ``valid`` is
 set once a swap has happened since that reset. The flags belong to the readable frame.
 The counts saturate at 0xFFFF and clear only at a pixel-side reset. After a pixel-side
 reset, and until the first swap, every bin reads 0 and ``FRAME`` reads 0.
@@ -430,9 +432,11 @@ synchronizers of both domains and the handshake of the read channel.
    * - ``pix_rst_n`` asserted
      - The pixel side stops at once: the frame state, configuration (to its reset
        values), counts and frame number are cleared. A read in flight is lost on the
-       pixel side. The ``mcu_`` side sees the reset within 3 ``mcu_clk`` edges, answers
-       the outstanding request (if any) with ``mcu_rsp_error``, and drops
-       ``mcu_req_ready`` at a ``mcu_clk`` edge
+       pixel side. The ``mcu_`` side sees the reset within 3 ``mcu_clk`` edges and
+       drops ``mcu_req_ready`` at a ``mcu_clk`` edge. A read in flight is answered
+       with ``mcu_rsp_error``, or with its data if its answer reached the ``mcu_``
+       side before the reset. ``mcu_irq`` is kept. A swap just before the reset can
+       still set it at one of the next 2 ``mcu_clk`` edges, or give no interrupt
    * - ``pix_rst_n`` released
      - The pixel side clears every SRAM word of both sets (256 cycles). Then it is
        ready. ``mcu_req_ready`` rises within 6 ``mcu_clk`` edges after that. Pairs and
@@ -448,7 +452,9 @@ synchronizers of both domains and the handshake of the read channel.
        are kept
    * - ``mcu_rst_n`` released
      - ``mcu_req_ready`` rises within 6 ``mcu_clk`` edges, when the pixel side is
-       ready. ``mcu_irq`` stays low until the next swap
+       ready. ``mcu_irq`` stays low until the first swap after the second ``mcu_clk``
+       edge after the release. An earlier swap, also one during the reset, gives
+       no interrupt
    * - Both asserted
      - Both outcomes above
 
@@ -478,7 +484,8 @@ inputs are registered at its edge, and all its outputs come from flip-flops.
    * - ``pix_rst_n``
      - in
      - 1
-     - Synchronized pixel reset, asserted low
+     - Synchronized pixel reset, asserted low for at least 2 cycles, released just
+       after a ``pix_clk`` edge
    * - ``stream_valid``
      - in
      - 1
@@ -534,7 +541,7 @@ inputs are registered at its edge, and all its outputs come from flip-flops.
    * - ``status_busy``
      - out
      - 1
-     - A drain, swap or clear is in progress
+     - Work is in progress (an input in the pipeline, a drain, a swap or a clear)
    * - ``status_ready``
      - out
      - 1
@@ -554,4 +561,5 @@ inputs are registered at its edge, and all its outputs come from flip-flops.
 
 The top keeps the tile clock running from 2 cycles before any slot, configuration
 write, copy or read reaches the tile until ``status_busy`` has been low for 2 cycles
-with nothing else in flight. A tile holds at most one read in flight at a time.
+with nothing else in flight. A tile holds at most one read in flight at a time. The
+next ``read_valid`` may come in the cycle of the previous read's ``read_data_valid``.

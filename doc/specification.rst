@@ -372,13 +372,17 @@ Clocks
 ``pix_clk`` enters on the west edge at the mouth of the west channel and runs along the
 channel to the spine, beside the pixel inputs. The top's tree feeds the S0 to S6
 registers and the four root gates, and each tile builds its own tree behind its clock
-pin. Both trees are built by the flow's clock tree synthesis without offsets. The
-tile's Liberty view, written from the tile's own run, carries the tile's tree in the
-arcs at its pins, so the hop from S6 into the tile is timed with it.
+pin. Both trees are built by the flow's clock tree synthesis. The tile's Liberty view,
+written from the tile's own run, carries the tile's tree in the arcs at its pins, so
+the hop from S6 into the tile is timed with it.
 
-The plan clocked the SRAM clock pins about 0.5 ns ahead of the bank unit flops and
-balanced the top's tree against a root gate and a tile's tree. Neither is set in the
-flow, so the budgets below count without them.
+The SRAM clock pins are clocked about 0.5 ns ahead of the bank unit flops beside them
+(``SRAM_CLOCK_LEAD_NS``). After the tile's tree is built, each SRAM's ``A_CLK`` and
+``B_CLK`` are moved up their branch onto the net whose arrival comes nearest to that
+lead. In run R45 they see the clock 1.425 ns after the tile's clock pin by mean at
+slow, and the tile's registers 1.909 ns after it, a lead of 0.48 ns (0.20 ns at fast).
+The lead gives the SRAM read path that time and eases hold at the SRAM inputs. The
+top's tree is not balanced against a root gate and a tile's tree.
 
 Resets
 ------
@@ -492,9 +496,10 @@ or port, with ``set_false_path -hold``. The held data is then settled before the
 has passed both stages of the receiving synchronizer. There are no clock groups and no
 blanket false paths.
 
-With the controller taking each response at once, a bin read takes 220 to 240 ns (11
-to 12 ``mcu_clk`` cycles) from acceptance to the next ``mcu_req_ready`` in RTL
-simulation, depending on the phase of the clocks, and a status read 160 to 180 ns.
+With the controller taking each response at once, a bin read takes 220 to 260 ns (11
+to 13 ``mcu_clk`` cycles) from acceptance to the next ``mcu_req_ready`` in RTL
+simulation (run R52), depending on the phase of the clocks, and a status read 160 to
+180 ns.
 The time is spent in the request crossing, the router and the tile read (12
 ``pix_clk`` cycles), the acknowledge crossing, and the return of both levels to 0.
 
@@ -682,13 +687,14 @@ window lies about 350 um above or below the middle of the spine.
 Power grid
 ----------
 
-The tile's grid as built has Metal1 followpins and vertical TopMetal1 straps (2.2 um
-wide, 30.24 um pitch), with the tile's supply pins on TopMetal1. Metal5 is used only
-over the SRAMs, in a macro grid of 2.0 um straps at 15.12 um pitch that crosses their
-Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and connects up to TopMetal1. Metal5
-straps across the logic band fail in the power grid generator (``PDN-0179``), so the
-Metal5 grid over the whole tile that the block implementation specification asks for
-is open.
+The tile's grid has Metal1 followpins, Metal5 straps and vertical TopMetal1 straps
+(2.2 um wide, 30.24 um pitch), with the tile's supply pins on TopMetal1. Across the
+logic band, Metal5 straps 2.0 um wide at 30.24 um pitch are laid in a grid of their
+own and connected up to TopMetal1, each centred on a rail of its own net. In the rails'
+grid the power grid generator takes the parallel Metal5 as the rails' next layer and
+stops (``PDN-0179``). Over the SRAMs, a macro grid of 2.0 um Metal5 straps at 15.12 um
+pitch crosses their Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and connects up
+to TopMetal1.
 
 The top has a TopMetal1 and TopMetal2 ring (5 um lines, 2 um spacing), through which
 the supply enters, Metal1 followpins and TopMetal1 straps as in the tile, and
@@ -725,9 +731,11 @@ budgets. Measured slack is reported with the placed and routed runs, not here.
    * - Path
      - Budget
    * - SRAM read, ``A_CLK`` to E3
-     - 5.32 ns clock-to-output and 0.1 ns of wire, derated by 5%, with a tile clock
-       latency of 1.2 ns derated on both sides, against 7.272 ns less 0.2 ns
-       uncertainty and 0.15 ns setup
+     - 5.32 ns clock-to-output and 0.1 ns of wire, derated by 5%, launched at the SRAM
+       clock's 1.425 ns and captured at the registers' 1.909 ns (insertion delays
+       inside the tile, run R45), each derated, against
+       7.272 ns less 0.2 ns uncertainty and 0.15 ns setup. This leaves about 1.5 ns,
+       of which the lead gives 0.5 ns
    * - Forwarding loop, E3 and E4 to E4
      - Clock-to-output 0.4 ns, three-way select 0.45 ns, increment with saturation
        2.2 ns, clear mux 0.3 ns, 0.9 ns of buffered wire along the 684 um of data
@@ -737,9 +745,9 @@ budgets. Measured slack is reported with the placed and routed runs, not here.
        next, because the lanes come from under the north and south SRAM rows
    * - SRAM input hold
      - Up to 1.0 ns hold at slow and 0.4 ns at fast on address, data and control pins.
-       Without an early SRAM clock about 0.8 ns of padding per pin is needed at slow,
-       which costs cells but not setup time, because the SRAM's setup requirement is
-       negative
+       With the SRAM clock 0.48 ns ahead of the launching registers, about 0.4 ns of
+       padding per pin is needed at slow (0.8 ns without the lead). Padding costs cells
+       but not setup time, because the SRAM's setup requirement is negative
    * - West input hop, pins to S0
      - 2.6 ns input delay plus about 1.1 ns over about 1,450 um of buffered wire.
        ``pix_clk`` runs the same channel, so the capture clock's latency makes up for
