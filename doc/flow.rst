@@ -259,6 +259,11 @@ A level can add to the set-up in its own settings, and only to tighten it:
   0.727 ns from the global route estimate to the extracted layout in run R18, where
   ``cfg_data[10]`` met the 0.20 ns margin and failed. The margin check still judges
   the set-up's 0.20 ns.
+- The tile repairs setup to 0.45 ns at global routing. Its banks' read-sum paths
+  (about 30 cells, 6 ns of data) lose up to 0.37 ns from the estimate to the
+  extracted layout, and in run R51 six ``sum_value`` endpoints of one bank met the
+  0.20 ns margin and failed (+0.306 to -0.065 ns). In trial run R54 none did. The
+  margin check still judges the set-up's 0.20 ns.
 
 Every level puts the driver of each output port at its pin after placement
 (``flow/scripts/place_repair.tcl``), and ``repair_design`` then buffers the wire

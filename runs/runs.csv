@@ -114,3 +114,6 @@ r49,2026-12-27,2989533,hist_tile,signoff,0.081,0,0.056,0,0,329030,r47_rebuild.rs
 r50,2026-12-27,2989533,moorhen_hist,fingerprints (as r49),,,,,,,r47_rebuild.rst
 r49,2026-12-27,2989533,moorhen_hist,signoff,0.592,0,0.038,0,0,216360,r47_rebuild.rst
 r52,2026-12-27,8e12055,moorhen_hist,RTL probes of the read time and reset rules,,,,,,,r52_port_rules.rst
+r51,2026-12-27,8e12055,hist_tile,signoff,0.081,0,0.056,0,0,329032,r51_clean_signoff.rst
+r51,2026-12-27,8e12055,moorhen_hist,signoff,0.592,0,0.038,0,0,216362,r51_clean_signoff.rst
+r53,2026-12-27,c8a3f0f,moorhen_hist,fingerprints (as r51),,,,,,,r51_clean_signoff.rst

@@ -31,3 +31,11 @@ export SCAN_CHAINS = pix_clk:0 pix_clk:1
 # Clock tree: the SRAM clock pins are hung on an earlier tap of their
 # branch, about 0.5 ns ahead of the bank registers
 export SRAM_CLOCK_LEAD_NS = 0.5
+
+# Setup margin at global routing, a tightening of the set-up's 0.20 ns for
+# the tile alone. The banks' read-sum paths (about 30 cells, 6 ns of data)
+# lose up to 0.37 ns from the global route estimate to the extraction, and
+# with 0.20 ns six sum_value endpoints of one bank met the margin and failed
+# after extraction (+0.306 to -0.065 ns, run R51), where the worst move of
+# any tile endpoint was 0.394 ns. With 0.45 ns none did (trial run R54).
+export SETUP_MARGIN_GRT = 0.45
