@@ -556,9 +556,21 @@ and in R45 the worst move, at ``config_active``, went from +0.953 to +0.570 ns. 
 margin check still judges the set-up's 0.20 ns. The timing ECO found no timing to
 repair on either level.
 
+The tile missed the result on the flow that removes the scan tie cells in name order
+(run R51, runs/r51_clean_signoff.rst). Six ``sum_value`` endpoints of one bank met the
+0.20 ns margin and failed after routing and extraction, the worst going from +0.306 to
+-0.065 ns. Those read-sum paths cross about 30 cells with 6.1 ns of data. The worst
+lost 0.083 ns on one net that routed with 39% more capacitance than estimated, and
+about 0.01 to 0.03 ns on each other stage, since the tile's paths read about 3% short on
+average. The tile now repairs setup to 0.45 ns at global routing, which covers the
+largest move of any tile endpoint in R51 (0.394 ns). In trial run R54 no endpoint
+failed, and the worst final slack of those that met the margin was +0.334 ns
+(runs/r54_tile_margin.rst). Run R55, a clean checkout with that setting, met the result
+on both levels in both modes (runs/r55_clean_signoff.rst).
 
-The setup margin after global routing is 0.20 ns. It covers what single endpoints lose
-in detailed routing on the tile (up to 0.33 ns, on endpoints that started with more
-than 1.5 ns), and the gap from nominal to maximum RC is in the estimate's slow corner,
-not in the margin. The margins at placement (0.40 ns) and after the clock tree
+The set-up's setup margin after global routing is 0.20 ns, and the gap from nominal
+to maximum RC is in the estimate's slow corner, not in the margin. Each level repairs
+to more than that margin, the tile to 0.45 ns and the top to 0.75 ns, because their
+deepest paths lose up to 0.394 ns (tile, R51) and 0.727 ns (top, R18) in detailed
+routing. The margins at placement (0.40 ns) and after the clock tree
 (0.30 ns) rest on the placement estimate, and all step down to none at sign-off.

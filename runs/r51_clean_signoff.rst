@@ -1,5 +1,5 @@
 R51: make signoff from a clean checkout of the fixed flow, and its rebuild R53
-=============================================================================
+==============================================================================
 
 Run: a fresh clone of commit 8e12055 with no build folder
 (``/var/cache/moorhen-hist/r51``, started 07:47), then ``make -k signoff NUM_CORES=8``

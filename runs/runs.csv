@@ -117,3 +117,6 @@ r52,2026-12-27,8e12055,moorhen_hist,RTL probes of the read time and reset rules,
 r51,2026-12-27,8e12055,hist_tile,signoff,0.081,0,0.056,0,0,329032,r51_clean_signoff.rst
 r51,2026-12-27,8e12055,moorhen_hist,signoff,0.592,0,0.038,0,0,216362,r51_clean_signoff.rst
 r53,2026-12-27,c8a3f0f,moorhen_hist,fingerprints (as r51),,,,,,,r51_clean_signoff.rst
+r54,2026-12-27,c8a3f0f,hist_tile,final (trial: setup margin 0.45 ns at global routing),0.336,0,0.040,0,0,,r54_tile_margin.rst
+r55,2026-12-27,3ed7634,hist_tile,signoff,0.337,0,0.053,0,0,331006,r55_clean_signoff.rst
+r55,2026-12-27,3ed7634,moorhen_hist,signoff,0.599,0,0.061,0,0,216155,r55_clean_signoff.rst

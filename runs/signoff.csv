@@ -6,18 +6,18 @@ hist_tile,bench_idle_to_ns,260084
 hist_tile,bench_load_from_ns,3593.4
 hist_tile,bench_load_to_ns,467831
 hist_tile,bench_mpixel_per_s,275.028
-hist_tile,cell_area_um2,329012
+hist_tile,cell_area_um2,331006
 hist_tile,core_area_um2,936684
 hist_tile,die_area_um2,953812
 hist_tile,excepted_endpoints,0
 hist_tile,exceptions,4
-hist_tile,hold_slack_ns,0.053098
+hist_tile,hold_slack_ns,0.052528
 hist_tile,period_ns,7.272
-hist_tile,power_mw,17.1657
-hist_tile,setup_slack_ns,0.05738
+hist_tile,power_mw,17.2202
+hist_tile,setup_slack_ns,0.336998
 hist_tile,synth_cells,15519
 hist_tile,timed_endpoints,10328
-hist_tile,wire_length_um,970727
+hist_tile,wire_length_um,970145
 moorhen_hist,bench_cycles,106104
 moorhen_hist,bench_frames_measured,3
 moorhen_hist,bench_idle_from_ns,85556.1

@@ -12,32 +12,34 @@ It is implemented on IHP SG13G2 with OpenROAD-flow-scripts.
 
 ![Routed top, moorhen_hist, with its four tiles as black boxes (run R45, commit 3e284d6)](doc/pictures/moorhen_hist_routed.png)
 
-**Release 1.2.2: both levels are signed off from a clean checkout on this machine (run
-R45) with an estimate that takes the global router's usage, and every own check passed
-on that run; but a rebuild of it doesn't match its fingerprints, because of a flow
-defect that is now fixed, and the fixed flow has no release yet.** On this machine (Intel Xeon at
-2.60 GHz, 15 cores), run R45 built both levels from a fresh clone of commit 3e284d6 with
-`make -k signoff` and ran the sign-off command (`signoff`, version 1.6d) on each: SIGNOFF
-PASS on `hist_tile` (29 passed) and on `moorhen_hist` (30 passed) at the first run,
-`record` included, with every own check and its bad input passing. Run R46 applied the
-release bars to R45's layouts. Against Release 1.2.1 the tile is unchanged, and the
-top's global route stage scales each net's estimate by the global router's usage in its
-GCells, its share in the channels and its pin stubs, with coefficients fitted on R36 and
-judged on R29 and R34 (runs/r44_usage_rc.rst). That answers the cause of the miss that a
-rebuild of Release 1.2 on another machine found, a packet decoder commit path at -10.89%
-against the 10% limit: the commit paths cross the spine's most crowded wiring, where
-OpenRCX reads up to 1.14 times the estimate (runs/r40_rc_classes.rst). Their worst is
-now -6.20% on R45 and -7.47% on R47's different top (-10.05% there with the layer table
-alone). Runs R47 and R48 rebuilt Release 1.2.2 from fresh clones and gave R45's tile
-but a different top from global placement on, as the other machine had: the scan hook
-removed three tie cells in the order of their memory addresses, and the database keeps
-that order (runs/r47_rebuild.rst). Commit 2989533 removes them in their names' order,
-which changes both levels' layouts. Two fresh clones of it, R49 and R50, built the same
-databases at every stage of both levels, and R49's layouts gave SIGNOFF PASS on both
-levels (29 and 30 passed); they have not been through the
-own checks or the release bars, and `make check-fingerprints` against Release 1.2.2's
-tables fails on them, as it must. The top's scan input paths are not fixed by the usage
-scaling (-8.79% on R45, -10.52% on R34's routes), so the row in
+**Release 1.2.2 is the signed-off release (run R45). The flow has been fixed twice
+since, and the fixed flow has been through sign-off from a clean checkout (run R55) but
+not yet through every own check and the release bars.** Run R45 built both levels from a
+fresh clone of commit 3e284d6 with `make -k signoff` on an earlier machine of this kind
+(Intel Xeon at 2.60 GHz, 15 cores) and ran the sign-off command (`signoff`, version
+1.6d) on each: SIGNOFF PASS on `hist_tile` (29 passed) and on `moorhen_hist` (30
+passed) at the first run, `record` included, with every own check and its bad input
+passing. Run R46 applied the release bars to R45's layouts. The top's global route
+stage scales each net's estimate by the global router's usage in its GCells, its share
+in the channels and its pin stubs (runs/r44_usage_rc.rst), which answers a packet
+decoder commit path at -10.89% that a rebuild of Release 1.2 on another machine found.
+
+A rebuild of Release 1.2.2 doesn't match its fingerprints: the scan hook removed three
+tie cells in the order of their memory addresses (runs/r47_rebuild.rst). Commit 2989533
+removes them in their names' order, which changes both levels' layouts. On this machine
+(AMD EPYC, 15 cores, Debian 13), run R51 took that flow from a clean checkout through
+`make -k signoff`: SIGNOFF PASS on both levels, and a second clone (R53) built the same
+databases at all 17 stages of both levels. One own check failed on R51: six tile
+endpoints met the 0.20 ns setup margin after global routing and failed after routing
+and extraction, by up to 0.065 ns (runs/r51_clean_signoff.rst). Commit 3ed7634 has the
+tile repair setup to 0.45 ns at global routing (trial run R54), and run R55, a clean
+checkout of it, gave SIGNOFF PASS on `hist_tile` (29 passed, after `--record` wrote its figures to
+[runs/signoff.csv](runs/signoff.csv), since its setup slack rose from +0.081 to +0.337
+ns; the top's recorded figures there are still R45's) and on `moorhen_hist` (30 passed), and passed
+the margin and RC correlation checks of both levels (runs/r55_clean_signoff.rst). The
+other own checks, the hand-off views and the release bars have not been run on R55's
+layouts, so the fixed flow has no release yet. The top's scan input paths are not fixed by
+the usage scaling (-8.79% on R45, -10.52% on R34's routes), so that row of
 [signoff/pending](signoff/pending) stays. The read port accepts requests for up to 3
 `mcu_clk` edges after a pixel reset, which the requirements don't allow, and that miss
 is listed there too. Weaknesses that remain are listed under Status.
@@ -66,7 +68,7 @@ signoff/LEVEL.toml` of R45.
 | Static IR drop per rail (split 2.0% tile, 1.0% top) | <= 3% | VDD 0.087% (tile 0.026%, top 0.060%), VSS 0.073% | `flow/checks/ir_share.py` on both sign-off reports |
 | Throughput, two pixels per clock without stalls | >= 275 Mpixel/s | 275.03 Mpixel/s | bench, sign-off |
 | RC used before extraction against OpenRCX, routed tile | 5% total capacitance, 10% delay on each of the 200 worst paths | -0.06% capacitance, worst path -9.72%; the top, reported: +0.18%, worst path -8.79% | `make check-rc-correlation-tile check-rc-correlation-top`, [doc/correlation.rst](doc/correlation.rst) |
-| No endpoint that meets its margin after global routing fails after routing and extraction | met | met on both levels, in func and shift, setup at slow and hold at fast | `make check-margins` |
+| No endpoint that meets its margin after global routing fails after routing and extraction | met | met on both levels, in func and shift, setup at slow and hold at fast. On the fixed flow the tile missed in R51 (6 endpoints, worst -0.065 ns); with its repair to 0.45 ns at global routing, met on both levels in R55 (tile worst move -0.344 ns, top -0.337 ns) | `make check-margins`; runs/r51_clean_signoff.rst, runs/r54_tile_margin.rst |
 | Technology set-up generated from the installed kit at build time, only removing or tightening | generated | generated by `make kit` (flow/kit/make_setup.py). Its don't-use list, cell lists and margins only remove or tighten. Its layer RC replaces the kit's with values measured against OpenRCX, which is neither ([doc/flow.rst](doc/flow.rst)) | R45 |
 | Flat timing across the hierarchy | slack >= 0 | setup +0.052 ns at slow, hold +0.052 ns at fast | `make check-flat-timing` |
 | Planned size | tile about 16,000, top about 4,100 cells (the specification corrected the top's first estimate of 9,000 to its synthesized size) | tile 15,519, top 4,144 cells (synthesis) | sign-off `size` |
@@ -145,10 +147,12 @@ correlation, which is not shown to hold on every rebuild: the other machine's re
 Release 1.2 read one commit path at -10.89%, and with the usage-aware estimate R34's
 stored routes still read one scan input path at -10.52%. The second is the fingerprint
 check, which fails on every rebuild against Release 1.2.2's tables (below). The
-release's rebuild doesn't match (R47, R48). Its cause is fixed in commit 2989533, whose
-layouts are not yet through every check (R49 and R50 built the same databases, and
-R49's sign-off passed on both levels). The third is the read port's acceptance during
-a pixel reset.
+release's rebuild doesn't match (R47, R48). Its cause is fixed in commit 2989533, and
+clean checkouts of the fixed flow build the same databases at every stage (R49 and R50
+on the earlier machine, R51 and R53 on this one). The fixed flow with the tile's margin
+(R55) has passed sign-off and the margin and correlation checks, but not yet every own
+check and the release bars, so its fingerprints are not a release's. The third is the
+read port's acceptance during a pixel reset.
 
 The read port departs from the requirement that no port accepts a transfer while the
 logic behind it is in reset. For up to 3 `mcu_clk` edges (60 ns) after `pix_rst_n`
