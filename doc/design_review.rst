@@ -154,7 +154,9 @@ Testbench runs
 --------------
 
 Each run of the testbench plays a script from ``tests/cases`` with its seed and checks
-every response against the reference model. The rows that each run covers are listed
+every response against the reference model. Every run also checks that
+``mcu_req_ready`` is high again within 4 ``mcu_clk`` edges of a response taken
+(Moorhen-HIST interface, Read channel). The rows that each run covers are listed
 below.
 
 .. list-table::
@@ -212,7 +214,8 @@ below.
      - S3
    * - ``test=random2``
      - 11
-     - As ``random1``, without back-pressure
+     - As ``random1``, with a controller that holds ``mcu_rsp_ready`` low whenever
+       no request of its own is outstanding, and without back-pressure
      - S3
 
 Other checks

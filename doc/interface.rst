@@ -362,6 +362,18 @@ outstanding at a time. The response is held on ``mcu_rsp_data`` and ``mcu_rsp_er
 with ``mcu_rsp_valid`` high until an edge where ``mcu_rsp_ready`` is high. The order
 of request and response is the order of acceptance.
 
+The block reads ``mcu_rsp_ready`` only at edges where ``mcu_rsp_valid`` is high, so a
+controller may hold it low at every other edge, for example while no request of its
+own is outstanding. With neither reset asserted, ``mcu_req_ready`` is high again at
+the 4th ``mcu_clk`` edge after the edge that takes a response, or earlier, whatever
+``mcu_rsp_ready`` does after that edge. The 4 edges are the worst case, a response
+taken at the first edge after it was raised: the request the block lowered at the
+edge that raised the response reaches the pixel side through two flops, its answer
+falls at the third ``pix_clk`` edge, 21.8 ns later at most, and crosses back through
+two flops on ``mcu_clk``, and ``mcu_req_ready`` is registered at the next edge. A
+response taken later waits less. Once a pixel-side reset has begun, ``mcu_req_ready``
+returns as the Resets section below says.
+
 .. list-table::
    :header-rows: 1
 

@@ -840,7 +840,10 @@ def resets_both():
 def random_run(seed):
     rng = random.Random(100 + seed)
     script = Script(f"random{seed}")
-    script.mode(junk=True, backpressure=seed % 2 == 1, request_gaps=True)
+    # Odd seeds take back-pressure. Even seeds take a controller that raises
+    # mcu_rsp_ready only while it waits for an answer.
+    script.mode(junk=True, backpressure=seed % 2 == 1, request_gaps=True,
+                ready_when_due=seed % 2 == 0)
     for _ in range(6):
         random_traffic(script, rng, 30)
         script.check_frame(irq=IRQ_NOT_LOST)

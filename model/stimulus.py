@@ -222,8 +222,11 @@ class Script:
     def stamp(self, name):
         self.plain(OP_STAMP, text_bits(name))
 
-    def mode(self, junk=False, backpressure=False, request_gaps=False):
-        self.plain(OP_MODE, int(junk) | int(backpressure) << 1 | int(request_gaps) << 2)
+    def mode(self, junk=False, backpressure=False, request_gaps=False, ready_when_due=False):
+        # ready_when_due: the controller holds mcu_rsp_ready low while no
+        # request of its own is outstanding.
+        self.plain(OP_MODE, int(junk) | int(backpressure) << 1 | int(request_gaps) << 2
+                   | int(ready_when_due) << 3)
 
     def firmware(self, command, arg0=0, arg1=0, arg2=0, flags=0, wait=True):
         if command == FW_IRQ_RACE:

@@ -185,6 +185,7 @@ module moorhen_hist_tb;
   bit junk = 1'b0;
   bit backpressure = 1'b0;
   bit request_gaps = 1'b0;
+  bit ready_when_due = 1'b0;
   bit drive_close = 1'b0;
   bit drive_first = 1'b0;
   bit drive_last = 1'b0;
@@ -820,9 +821,53 @@ module moorhen_hist_tb;
     return read_serial[tile];
   endfunction
 
-  // Response ready, with optional backpressure
+  // Response ready: high, or at random with backpressure. In the mode
+  // ready_when_due the controller also holds it low at every edge where no
+  // request of its own is outstanding, as a controller does that raises
+  // ready only while it waits for an answer, which the Read channel section
+  // of the Moorhen-HIST interface allows.
   always @(negedge mcu_clk) begin
-    mcu_rsp_ready <= backpressure ? ($urandom % 4 != 0) : 1'b1;
+    bit level;
+    level = backpressure ? ($urandom % 4 != 0) : 1'b1;
+    mcu_rsp_ready <= level && (!ready_when_due || outstanding);
+  end
+
+  // Ready after a response
+  // Once a response has been taken, mcu_req_ready is high again within
+  // ReturnEdges mcu_clk edges, whatever mcu_rsp_ready does after the take
+  // (Moorhen-HIST interface, Read channel, which gives the worst case). A
+  // take is judged when neither reset is asserted and mcu_req_ready has risen
+  // since the last pixel-side reset; a reset before the return ends the watch.
+  localparam int ReturnEdges = 4;
+  bit return_watch = 1'b0;
+  int return_edges = 0;
+  int return_longest = 0;
+  int returns_checked = 0;
+
+  always @(posedge mcu_clk) begin
+    bit judged;
+    judged = started && mcu_rst_n && pix_rst_n && !pix_in_reset
+             && (resets_seen == 0 || pix_ready_seen);
+    if (!judged) begin
+      return_watch = 1'b0;
+    end else if (return_watch) begin
+      return_edges++;
+      if (mcu_req_ready === 1'b1) begin
+        return_watch = 1'b0;
+        returns_checked++;
+        if (return_edges > return_longest) begin
+          return_longest = return_edges;
+        end
+      end else if (return_edges >= ReturnEdges) begin
+        fail($sformatf("mcu_req_ready not high within %0d mcu_clk edges of a response taken",
+                       ReturnEdges));
+        return_watch = 1'b0;
+      end
+    end
+    if (judged && mcu_rsp_valid === 1'b1 && mcu_rsp_ready === 1'b1) begin
+      return_watch = 1'b1;
+      return_edges = 0;
+    end
   end
 
   // Firmware reads
@@ -1385,6 +1430,7 @@ module moorhen_hist_tb;
           junk = word[0];
           backpressure = word[1];
           request_gaps = word[2];
+          ready_when_due = word[3];
         end
         OpStep: begin
           step_text = {step_text, word_text(word[119:0], !word[0])};
@@ -1438,6 +1484,8 @@ module moorhen_hist_tb;
                  local_edges[t]);
       end
     end
+    $display("%0d responses taken and judged, mcu_req_ready high again after at most %0d mcu_clk edges",
+             returns_checked, return_longest);
     $display("%0d reads, %0d pixel cycles, %0d errors", reads_done, pix_cycles, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
