@@ -120,3 +120,6 @@ r53,2026-12-27,c8a3f0f,moorhen_hist,fingerprints (as r51),,,,,,,r51_clean_signof
 r54,2026-12-27,c8a3f0f,hist_tile,final (trial: setup margin 0.45 ns at global routing),0.336,0,0.040,0,0,,r54_tile_margin.rst
 r55,2026-12-27,3ed7634,hist_tile,signoff,0.337,0,0.053,0,0,331006,r55_clean_signoff.rst
 r55,2026-12-27,3ed7634,moorhen_hist,signoff,0.599,0,0.061,0,0,216155,r55_clean_signoff.rst
+r56,2026-12-27,490af40,moorhen_hist,bench (RTL: clean passes 11 of 11; read channel fault fails 4),,,,,,,r56_read_return.rst
+r57,2026-12-27,490af40,hist_tile,signoff,0.337,0,0.053,0,0,331006,r56_read_return.rst
+r57,2026-12-27,490af40,moorhen_hist,signoff,0.599,0,0.061,0,0,216155,r56_read_return.rst

@@ -36,9 +36,12 @@ tile repair setup to 0.45 ns at global routing (trial run R54), and run R55, a c
 checkout of it, gave SIGNOFF PASS on `hist_tile` (29 passed, after `--record` wrote its figures to
 [runs/signoff.csv](runs/signoff.csv), since its setup slack rose from +0.081 to +0.337
 ns; the top's recorded figures there are still R45's) and on `moorhen_hist` (30 passed), and passed
-the margin and RC correlation checks of both levels (runs/r55_clean_signoff.rst). The
+the margin and RC correlation checks of both levels (runs/r55_clean_signoff.rst). Run
+R57, a clean checkout of commit 490af40, which adds a bench check of the read port,
+gave SIGNOFF PASS on both levels with R55's figures, its gate-level runs included
+(runs/r56_read_return.rst). The
 other own checks, the hand-off views and the release bars have not been run on R55's
-layouts, so the fixed flow has no release yet. The top's scan input paths are not fixed by
+or R57's layouts, so the fixed flow has no release yet. The top's scan input paths are not fixed by
 the usage scaling (-8.79% on R45, -10.52% on R34's routes), so that row of
 [signoff/pending](signoff/pending) stays. The read port accepts requests for up to 3
 `mcu_clk` edges after a pixel reset, which the requirements don't allow, and that miss
@@ -82,7 +85,11 @@ Closed:
   Floorplan), and the floorplan scripts take the frozen outlines and fail when the
   cells pass the placement density.
 - Reference model with generated cases, and the self-checking top-level bench: 11 runs,
-  passing on the RTL and on the synthesized and final netlists of both levels. Extra
+  passing on the RTL and on the synthesized and final netlists of both levels. Every
+  run checks that `mcu_req_ready` is high again within 4 `mcu_clk` edges of a taken
+  response, and `random2`'s controller holds `mcu_rsp_ready` low between its
+  requests. A one-line read channel fault that waits for `mcu_rsp_ready` after the
+  take fails four runs (runs/r56_read_return.rst). Extra
   benches of the same top, with probes bound into the clock gate cells, check clock
   gating: an idle tile must not be clocked, a frame's first pair must start its tile
   clock exactly four edges later, and a tile's local gates must stay closed on a quiet
